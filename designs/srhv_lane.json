@@ -34,6 +34,7 @@
       "rtl/top_apb.sv",
       "rtl/top_command.sv",
       "rtl/top_ingress.sv",
+      "rtl/top_return_column.sv",
       "rtl/top_return.sv",
       "rtl/top_counters.sv",
       "rtl/srhv.sv",

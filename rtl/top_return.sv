@@ -26,26 +26,27 @@ module top_return
 
   // One select bank and one AND-OR stage per column, flowing east
   for (genvar column = 0; column < COLUMNS; column++) begin : g_column
-    logic [1:0]             column_select;
-    logic [RESULT_BITS-1:0] column_result;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        column_select <= '0;
-      end else begin
-        column_select <= lane_out_valid[2*column +: 2];
-      end
-    end
-
-    assign select[2*column +: 2] = column_select;
-    assign column_result = ({RESULT_BITS{column_select[0]}} & lane_result[2*column])
-                         | ({RESULT_BITS{column_select[1]}} & lane_result[2*column + 1]);
+    logic [RESULT_BITS-1:0] chain_in;
 
     if (column == 0) begin : g_first
-      assign chain[column] = column_result;
+      assign chain_in = '0;
     end else begin : g_next
-      assign chain[column] = chain[column - 1] | column_result;
+      assign chain_in = chain[column - 1];
     end
+
+    top_return_column #(
+      .RESULT_BITS (RESULT_BITS),
+      .FIRST       (column == 0)
+    ) u_column (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .lane_out_valid (lane_out_valid[2*column +: 2]),
+      .south_result   (lane_result[2*column]),
+      .north_result   (lane_result[2*column + 1]),
+      .chain_in       (chain_in),
+      .select         (select[2*column +: 2]),
+      .chain_out      (chain[column])
+    );
   end
 
   // Egress register
