@@ -56,6 +56,9 @@ two dependent table lookups fit at 1.0 GHz.
      - ``top_return``
      - the return multiplexer along the spine and the egress register
    * - top
+     - ``top_return_column``
+     - one column of the return multiplexer: its select register and one AND-OR stage per bit
+   * - top
      - ``top_apb``
      - APB register file on ``apb_pclk``
    * - top
@@ -271,7 +274,16 @@ few per-lane controls. The inbound bit ``i`` is one horizontal wire with a verti
 each column that reaches both lanes' pins. The return multiplexer is an AND-OR chain per
 bit with one stage at each column, flowing east, so only one wire per bit runs along the
 spine. Its select is each lane's ``out_valid``, registered in the top at that lane's
-column.
+column. Each column's stage is a module of its own that synthesis keeps whole
+(``keep_hierarchy``), since a flat netlist gathers the four stages of a bit into one OR gate.
+
+Each inbound bit gets one repeater (BUFx6f) in each column, placed by the placement stage
+before global placement on the x of the bit's lane pins. It drives the stubs to both lanes
+of its column and the trunk on to the next column, so a repeater's net is about 230 um long
+(one column pitch and the spine height). The repeaters take every other row of the middle
+60% of the spine (110 rows), dealt out in order of pin x, and a bit keeps its row in every
+column. Its trunk then runs straight along that row, about 11 trunks to a row. With all of
+them in a band of 12 rows, a first global route found 200 wires in gcells that hold 22 to 26.
 
 The height comes from the horizontal tracks. M4 gives 20.8 tracks per um and M6 15.6. The
 grid's M6 straps take 13.0% of M6, which leaves 34.42 tracks per um over both layers. The
@@ -369,3 +381,17 @@ The RTL is frozen at commit 93d7ee2. The testbench then covered 100% of the line
 levels, and 97.1% of the branches of the top and 100% of the lane's (run ``function_rtl``).
 Coverage has been part of CI since. A later RTL change needs a reason from a report, a review
 finding or a failing test, and is recorded in runs/.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - The return multiplexer's column stage moved into ``top_return_column``, which
+       synthesis keeps whole. The function is unchanged.
+     - In the placed top (run ``srhv_route``) the flat netlist had merged the four column
+       stages of each result bit into an AO22 in each column and an OR4 at the east end, so
+       four wires per bit ran along the spine in place of one, and 5,776 repeaters sat on the
+       lane outputs.

@@ -76,14 +76,16 @@ source $::env(TOP_PLATFORM_DIR)/openRoad/make_tracks.tcl
 # Ingress and egress fences
 # The window register sits at the west end of the spine next to hdr_*, and the
 # result register at the east end next to res_*. A 3 um strip stays free at each
-# edge for the port buffers, which join no group.
+# edge for the port buffers, which join no group. The drop counters read the
+# result register's verdict, so they share its fence. Left free, they settled
+# at the west end, and the verdict bits to res_* then ran there and back.
 set dbu [$block getDbUnitsPerMicron]
 set fence_width 16.0
 set fence_low [expr {round(($inset + $lane_height + 1.0) * $dbu)}]
 set fence_high [expr {round(($north - 1.0) * $dbu)}]
 set fences [list \
   ingress 3.0 {u_ingress.lane_data* u_ingress.lane_meta* u_ingress.u_window_gate*} \
-  egress [expr {$die_width - 3.0 - $fence_width}] {u_return.res_result* u_return.res_valid* u_return.u_egress_gate*}]
+  egress [expr {$die_width - 3.0 - $fence_width}] {u_return.res_result* u_return.res_valid* u_return.u_egress_gate* u_counters.*}]
 foreach {name left patterns} $fences {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE

@@ -4,15 +4,30 @@ load_top
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# Synthesis buffers out, so that repair_design builds the fanout trees of the
+# reset, the selects and the scan enable from placed positions. Left in, the
+# core reset ran from the west end to the east end and back through them.
+remove_buffers
+
+source [file join [file dirname [info script]] spine.tcl]
+set spine_buffers [spine_repeaters BUFx6f_ASAP7_75t_L 0.6]
+detailed_placement
+foreach buffer $spine_buffers {
+  $buffer setPlacementStatus FIRM
+}
+
 global_placement -timing_driven -density 0.6 -skip_io -skip_initial_place
+foreach buffer $spine_buffers {
+  $buffer setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 
-# Port buffers, then slew, load and the long spine wires
-# The lanes' Liberty gives their inputs no slew limit, so a spine bus bit would
-# otherwise reach six or eight lanes unbuffered. A repeater every 200 um at most
-# keeps the far column's slew and delay in hand.
+# Port buffers, then slew, load and long wires
+# The lanes' Liberty gives their inputs no slew limit, so a lane net that has no
+# spine repeater gets one every 300 um at most. A spine repeater's own net, one
+# column of trunk and both stubs, is about 230 um long and is left whole.
 buffer_ports
-repair_design -max_wire_length 200
+repair_design -max_wire_length 300
 detailed_placement
 
 # Setup repair on legal positions, then legalise what it added

@@ -1,0 +1,133 @@
+# Spine repeaters on the inbound buses
+#
+# A lane input that every lane shares is one trunk along the spine. It gets one
+# repeater in each column, on the x of the bit's lane pins and halfway between
+# the two rows of lanes, which drives the stubs to both lanes of the column and
+# the trunk on to the next column. Left to repair_design, the repeaters landed
+# on Steiner points at the lane pins and filled the strip along each lane edge.
+# They are placed and legalised before global placement and held there until
+# it ends.
+
+proc spine_shared_nets {lanes} {
+  set lane_count [llength $lanes]
+  set nets {}
+  foreach iterm [[lindex $lanes 0] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
+    if {[llength [$net getBTerms]]} continue
+    set drivers 0
+    set loads 0
+    set other 0
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        incr drivers
+      } elseif {[[[$load getInst] getMaster] getName] eq "srhv_lane"} {
+        incr loads
+      } else {
+        incr other
+      }
+    }
+    if {$drivers == 1 && $loads == $lane_count && !$other} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc spine_pin_x {iterm} {
+  set box [$iterm getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+proc spine_repeaters {master_name band} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  set width [$master getWidth]
+  set site [[lindex [$block getRows] 0] getSite]
+  set row_height [$site getHeight]
+
+  # Lanes by column, south lane first
+  set lanes [lane_instances]
+  foreach inst $lanes {
+    regexp {g_lane\\?\[([0-9]+)\\?\]} [$inst getName] -> lane
+    set lane_of($lane) $inst
+  }
+  set columns [expr {[llength $lanes] / 2}]
+
+  # Spine middle, on a row boundary
+  set south_top [[$lane_of(0) getBBox] yMax]
+  set north_bottom [[$lane_of(1) getBBox] yMin]
+  set core_y [lindex [[lindex [$block getRows] 0] getOrigin] 1]
+  foreach row [$block getRows] {
+    set core_y [expr {min($core_y, [lindex [$row getOrigin] 1])}]
+  }
+  set middle [expr {($south_top + $north_bottom) / 2}]
+  set middle [expr {$core_y + round(double($middle - $core_y) / $row_height) * $row_height}]
+
+  foreach row [$block getRows] {
+    set row_orient([lindex [$row getOrigin] 1]) [$row getOrient]
+  }
+
+  # Every other row of the middle part of the spine takes repeaters. A bit keeps
+  # its row in every column, so its trunk runs straight along that row, and the
+  # trunks spread over the band and not through one crowded strip.
+  set nets [spine_shared_nets $lanes]
+  set count [llength $nets]
+  set rows [expr {int($band * ($north_bottom - $south_top) / (2 * $row_height))}]
+  puts [format "spine repeaters: %d shared nets, %d columns, %s on %d rows of %.1f um about y = %.3f um" \
+    $count $columns $master_name $rows [expr {double(2 * $rows * $row_height) / $dbu}] \
+    [expr {double($middle) / $dbu}]]
+
+  # New buffers and nets, one per net and column, chained west to east
+  set index 0
+  foreach net $nets {
+    set previous $net
+    for {set column 0} {$column < $columns} {incr column} {
+      set south ""
+      set north ""
+      foreach load [$net getITerms] {
+        if {[$load getInst] eq $lane_of([expr {2 * $column}])} { set south $load }
+        if {[$load getInst] eq $lane_of([expr {2 * $column + 1}])} { set north $load }
+      }
+      if {$south eq "" || $north eq ""} {
+        error "net [$net getName] misses a lane of column $column"
+      }
+      set buffer [odb::dbInst_create $block $master spine_rep_${index}_$column]
+      set driven [odb::dbNet_create $block spine_net_${index}_$column]
+      $driven setSigType SIGNAL
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $driven
+      foreach load [list $south $north] {
+        $load disconnect
+        $load connect $driven
+      }
+      lappend wanted($column) [list [spine_pin_x $south] $buffer]
+      set previous $driven
+    }
+    incr index
+  }
+
+  # The buffers of a column are taken in order of pin x and dealt to the rows in
+  # turn, each at its pins' x, and the legaliser then moves them off one
+  # another, the taps and the fences.
+  set placed {}
+  for {set column 0} {$column < $columns} {incr column} {
+    set box [$lane_of([expr {2 * $column}]) getBBox]
+    set x_high [expr {[$box xMax] - $width}]
+    set order 0
+    foreach entry [lsort -integer -index 0 $wanted($column)] {
+      lassign $entry pin_x buffer
+      set row [expr {$order % $rows}]
+      incr order
+      set offset [expr {($row % 2) ? ($row + 1) / 2 : -$row / 2}]
+      set y [expr {$middle + 2 * $offset * $row_height}]
+      set x [expr {min($x_high, max([$box xMin], $pin_x - $width / 2))}]
+      $buffer setOrient $row_orient($y)
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend placed $buffer
+    }
+  }
+  return $placed
+}
