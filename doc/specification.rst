@@ -284,6 +284,13 @@ of its column and the trunk on to the next column, so a repeater's net is about 
 60% of the spine (110 rows), dealt out in order of pin x, and a bit keeps its row in every
 column. Its trunk then runs straight along that row, about 11 trunks to a row. With all of
 them in a band of 12 rows, a first global route found 200 wires in gcells that hold 22 to 26.
+Rows are dealt in the order of each bit's source (its header port and ingress register),
+so that the bits leave the west end without crossing one another.
+
+The ingress register sits in a fence 16 um wide at the west end of the spine, and the
+egress register with the drop counters in another at the east end. The drop counters
+count the verdicts that leave the egress register, so they share its fence. Hold buffers
+within 20 um of a fence whose loads all lie in it join the fence before each legalisation.
 
 The height comes from the horizontal tracks. M4 gives 20.8 tracks per um and M6 15.6. The
 grid's M6 straps take 13.0% of M6, which leaves 34.42 tracks per um over both layers. The

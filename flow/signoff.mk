@@ -15,7 +15,7 @@ FLOW_HOME ?= /opt/orfs/flow
 CHECKS_DIR := build/checks
 FLAT_DIR := $(CHECKS_DIR)/flat
 SIGNOFF_JOBS ?= 8
-SIGNOFF_TOP_TARGETS ?= top-place
+SIGNOFF_TOP_TARGETS ?= top-gds
 FLAT_MODES := func shift capture
 FLAT_CORNERS := ss ff
 

@@ -62,7 +62,7 @@ TOP_PDN_HASH := $(call top_hash,flow/top/pdn.tcl flow/top/bumps.tcl,$(TOP_LANES_
 TOP_PINS_HASH := $(call top_hash,flow/top/pins.tcl,$(TOP_PDN_HASH))
 TOP_SCAN_HASH := $(call top_hash,flow/top/scan.tcl,$(TOP_PINS_HASH))
 TOP_PLACE_HASH := $(call top_hash,flow/top/place.tcl flow/top/spine.tcl flow/top/boxes.tcl,$(TOP_SCAN_HASH))
-TOP_CTS_HASH := $(call top_hash,flow/top/cts.tcl,$(TOP_PLACE_HASH))
+TOP_CTS_HASH := $(call top_hash,flow/top/cts.tcl flow/top/fences.tcl,$(TOP_PLACE_HASH))
 TOP_GRT_HASH := $(call top_hash,flow/top/grt.tcl,$(TOP_CTS_HASH))
 TOP_DRT_HASH := $(call top_hash,flow/top/drt.tcl,$(TOP_GRT_HASH))
 TOP_SPEF_HASH := $(call top_hash,flow/top/spef.tcl,$(TOP_DRT_HASH))
@@ -75,7 +75,7 @@ TOP_GDS_HASH := $(call top_hash,flow/top/gds.tcl,$(TOP_FINAL_HASH) $(TOP_LANE_GD
 top_stale = $(if $(wildcard $(1)),,top-force)
 
 .PHONY: top-netlist top-synth top-floorplan top-bumps-check top-place top-report top-picture top-force top-clean \
-  top-cts top-grt top-route top-final top-gds top-route-picture top-spine-tracks
+  top-cts top-grt top-route top-final top-gds top-route-picture top-spine-tracks top-ir-map
 top-force:
 
 top-netlist: $(TOP_STAMPS)/netlist.$(TOP_NETLIST_HASH)
@@ -173,6 +173,10 @@ top-route-picture: top-final
 top-spine-tracks: top-final
 	$(PYTHON_EXE) flow/top/spine_tracks.py $(TOP_TECH_LEF) $(LANE_LEF) $(TOP_BUILD)/6_final.def \
 	  | tee $(TOP_BUILD)/reports/6_final_spine_tracks.txt
+
+# Map of sign-off's own static drop on VDD, at TT (0.7 V), from the last whole run
+top-ir-map:
+	$(PYTHON_EXE) flow/lane/ir_map.py build/signoff/srhv/ir/VDD.voltage.csv 0.7 runs/srhv_ir.png
 
 # Sign-off reads the committed bump list, so it must match the grid as built.
 top-bumps-check: $(TOP_STAMPS)/pdn.$(TOP_PDN_HASH)

@@ -1,4 +1,4 @@
-"""Static drop map of the lane from a voltage CSV (sign-off's ir/VDD.voltage.csv)."""
+"""Static drop map of one level from a voltage CSV (sign-off's ir/VDD.voltage.csv)."""
 
 import csv
 import subprocess

@@ -1,6 +1,7 @@
 # Top global route on M2 to M7, with repair on its parasitics
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] fences.tcl]
 load_top
 set_propagated_clock [all_clocks]
 
@@ -28,6 +29,7 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 40
 global_route -start_incremental
+join_fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repair.rpt
 check_placement -verbose

@@ -39,6 +39,36 @@ proc spine_pin_x {iterm} {
   return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 
+# Height of a net's source: the port or register that it comes from, through
+# inverters and buffers
+proc spine_source_y {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      return [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend inputs $iterm
+      }
+    }
+    if {[[$inst getMaster] isSequential] || [llength $inputs] != 1} {
+      return [lindex [$inst getLocation] 1]
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
 proc spine_repeaters {master_name band} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -71,10 +101,30 @@ proc spine_repeaters {master_name band} {
 
   # Every other row of the middle part of the spine takes repeaters. A bit keeps
   # its row in every column, so its trunk runs straight along that row, and the
-  # trunks spread over the band and not through one crowded strip.
-  set nets [spine_shared_nets $lanes]
-  set count [llength $nets]
+  # trunks spread over the band and not through one crowded strip. Rows are
+  # dealt in the order of the nets' sources (the header ports and the ingress
+  # register), so that the bits leave the west end without crossing. Dealt in
+  # the order of the lane pins, they crossed in the ingress fence and filled
+  # M3, M5 and M7 there.
   set rows [expr {int($band * ($north_bottom - $south_top) / (2 * $row_height))}]
+  set bottom [expr {$middle - ($rows - 1) * $row_height}]
+  set sources {}
+  foreach net [spine_shared_nets $lanes] {
+    set y [spine_source_y $net]
+    if {$y eq ""} {
+      set y $middle
+    }
+    lappend sources [list $y $net]
+  }
+  set nets {}
+  set row_of_net {}
+  set rank 0
+  set count [llength $sources]
+  foreach source [lsort -integer -index 0 $sources] {
+    lappend nets [lindex $source 1]
+    lappend row_of_net [expr {$rank * $rows / $count}]
+    incr rank
+  }
   puts [format "spine repeaters: %d shared nets, %d columns, %s on %d rows of %.1f um about y = %.3f um" \
     $count $columns $master_name $rows [expr {double(2 * $rows * $row_height) / $dbu}] \
     [expr {double($middle) / $dbu}]]
@@ -102,26 +152,21 @@ proc spine_repeaters {master_name band} {
         $load disconnect
         $load connect $driven
       }
-      lappend wanted($column) [list [spine_pin_x $south] $buffer]
+      lappend wanted($column) [list [spine_pin_x $south] $buffer [lindex $row_of_net $index]]
       set previous $driven
     }
     incr index
   }
 
-  # The buffers of a column are taken in order of pin x and dealt to the rows in
-  # turn, each at its pins' x, and the legaliser then moves them off one
-  # another, the taps and the fences.
+  # Each buffer goes on its net's row at its pins' x, and the legaliser then
+  # moves them off one another, the taps and the fences.
   set placed {}
   for {set column 0} {$column < $columns} {incr column} {
     set box [$lane_of([expr {2 * $column}]) getBBox]
     set x_high [expr {[$box xMax] - $width}]
-    set order 0
-    foreach entry [lsort -integer -index 0 $wanted($column)] {
-      lassign $entry pin_x buffer
-      set row [expr {$order % $rows}]
-      incr order
-      set offset [expr {($row % 2) ? ($row + 1) / 2 : -$row / 2}]
-      set y [expr {$middle + 2 * $offset * $row_height}]
+    foreach entry $wanted($column) {
+      lassign $entry pin_x buffer row
+      set y [expr {$bottom + 2 * $row * $row_height}]
       set x [expr {min($x_high, max([$box xMin], $pin_x - $width / 2))}]
       $buffer setOrient $row_orient($y)
       $buffer setLocation $x $y
