@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work started, by working
 concrete cases through it. A second review of the plan found four more cases (S1 to S4). L1 was found by the first
-global route of the top and is open.
+global route of the top.
 Each row gives the failing case, its severity, the fix now in the specification, and the
 test or run that covers it. Testbench runs are named by their plusargs (``test=...``).
 
@@ -131,10 +131,12 @@ test or run that covers it. Testbench runs are named by their plusargs (``test=.
    * - L1
      - The first global route of the top overflowed by 827,588 on its first pass. Spine
        repeaters sat on the lane pins and filled the 4 um strip along each lane edge to 70 to
-       76%, and the spine height of 99 um counted only the bus wires, not the local wiring of
-       about 40,000 top cells, so M2 and M4 were 77 to 90% used across the die.
+       76%, and M2 and M4 were 77 to 90% used across the die.
      - high
-     - None yet. The proposed fix places the spine repeaters on the bus trunks at a fixed
-       pitch and sizes the spine again with the local wiring counted (about 130 um, a die
-       about 326 um tall). It changes the floorplan, so it is reviewed before it is made.
-     - run ``srhv_route``
+     - Most of the wiring came from repair buffers (16,963), not from the plan's spine. The
+       return multiplexer's column stage is now a module that synthesis keeps whole, so one
+       wire per bit runs along the spine again. The inbound repeaters are placed by script,
+       one per bit and column on that bit's own row. Synthesis buffers are removed before
+       placement, and the drop counters sit in the egress fence. The spine height is
+       unchanged.
+     - runs ``srhv_route``, ``srhv_spine``

@@ -103,3 +103,11 @@ hold, with ideal clocks before the tree. Area is the placed cell area with macro
      - 827,588 at the first pass
      - not routed
      - 101,311
+   * - `srhv_spine <srhv_spine.rst>`_
+     - top placed and clock tree with scripted spine repeaters (``build/srhv_b``)
+     - -22.9
+     - -122.5
+     - +7.6
+     - 58,195 at the first pass
+     - not routed
+     - 97,594

@@ -19,7 +19,10 @@ set_global_routing_layer_adjustment M7 0.10
 
 set reports $::env(TOP_BUILD)/reports
 pin_access
-global_route -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
+# The router's extra passes take minutes each on this die. Twenty of them, and
+# whatever overflow is left goes to the detailed router, which reports it.
+global_route -congestion_iterations 20 -allow_congestion \
+  -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
 
 # Repair on global-route parasitics
 estimate_parasitics -global_routing

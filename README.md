@@ -10,10 +10,12 @@ ASAP7 at 1.0 GHz as eight hardened lanes of three SRAM macros each under one top
 ![Placed top: eight lanes (blue) on both sides of the spine](runs/srhv_place.png)
 
 **Status: not signed off.** The lane partition has a whole sign-off run with SIGNOFF PASS
-(commit 942a9c8, run `srhv_lane_signoff`). The top is placed but not yet routed, so it has no
-whole sign-off run, and the block as a whole is not signed off. The lane's figures below
-come from commit 942a9c8, and the top's from the runs that the table names, committed in
-`runs/` up to commit a213795. The RTL is frozen at 93d7ee2.
+(commit 942a9c8, run `srhv_lane_signoff`). The top is placed and has its clock tree, but it
+is not yet routed, so it has no whole sign-off run, and the block as a whole is not signed
+off. The lane's figures below come from commit 942a9c8. The top's come from the runs that the
+table names: `srhv_spine` was built from commit 824ac04, and the older `srhv_route` from
+a213795. The RTL was frozen at 93d7ee2, and one change has been made since, with its reason
+in the specification (section RTL freeze).
 
 ## Targets
 
@@ -22,11 +24,11 @@ come from commit 942a9c8, and the top's from the runs that the table names, comm
 | throughput | 1 packet per clock with 8 lanes | 1.0 | testbench `test=workload`, sign-off bench |
 | latency | fixed, at most 22 cycles | 13 cycles for every verdict | testbench `test=workload` |
 | lanes and macros | 8 lanes (6 accepted), 24 macros | 8 lanes, 24 `fakeram_256x128` | `LANES` in `rtl/srhv_pkg.sv` |
-| placed cells | about 210,000 | about 168,000 projected (not met, see below) | runs `srhv_lane_place`, `srhv_place` |
+| placed cells | about 210,000 | about 168,000 projected (not met, see below) | runs `srhv_lane_place`, `srhv_spine` |
 | lane setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +16.6 ps, routed and extracted, every mode | lane sign-off, run `srhv_lane_signoff` |
 | lane hold at FF | 8 ps uncertainty | +8.0 ps | lane sign-off, run `srhv_lane_signoff` |
-| top setup at SS | as above | +5.1 ps after the clock tree, placement parasitics | run `srhv_cts` |
-| top hold at FF | 8 ps uncertainty | +7.8 ps after the clock tree, placement parasitics | run `srhv_cts` |
+| top setup at SS | as above | -22.9 ps after the clock tree, placement parasitics (not met) | run `srhv_spine` |
+| top hold at FF | 8 ps uncertainty | +7.6 ps after the clock tree, placement parasitics | run `srhv_spine` |
 | header input delay | 400 ps | in the SDC, sign-off `sdc` check passes | early sign-off |
 | result output delay | 450 ps | in the SDC, sign-off `sdc` check passes | early sign-off |
 | APB | 100 MHz, asynchronous, 5 ns each way | crossings bounded at 1.0 ns, sign-off `crossings` passes on the placed top | run `srhv_place` |
@@ -50,13 +52,16 @@ extracted and signed off.
 
 Open:
 
-- The top is not routed. Its clock tree is built (setup +5.1 ps at SS, hold +7.8 ps at FF on
-  placement parasitics, run `srhv_cts`), but global routing did not converge: its first pass
-  overflowed by 827,588, in strips along the lane pin edges where the spine repeaters sit on
-  the lane pins (run `srhv_route`, design review L1). The fix, repeaters on the bus trunks and
-  a taller spine, changes the floorplan and is not made yet. So the top has no routed
-  database, GDS, extracted timing, IR-drop map or whole sign-off run, and `make signoff` does
-  not complete.
+- The top is not routed. Its first global route (run `srhv_route`) overflowed by 827,588,
+  because 16,963 repair buffers and a netlist that had merged the return multiplexer's column
+  stages filled the spine (design review L1). With the column stage kept whole, the inbound
+  repeaters placed by script, synthesis buffers removed and the drop counters fenced at the
+  egress (run `srhv_spine`), the first pass after the clock tree overflows by 58,195, most of
+  it in the ingress fence, where about 1,100 hold buffers sit on the header inputs because
+  the ingress register is clocked 46 ps after the mean arrival. Setup after the tree misses
+  by 22.9 ps on the drop counters' clock gate enables. So the top has no routed database,
+  GDS, extracted timing, IR-drop map or whole sign-off run, and `make signoff` does not
+  complete.
 - Flat timing across both levels, the top's routing layers and the clock arrival at the lane
   pins have only been run on placed data with estimated parasitics (run
   `srhv_checks_placed`), or not at all.
