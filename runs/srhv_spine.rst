@@ -94,9 +94,14 @@ route stage's settings with no congestion passes.
 
 After the tree, 40,000 of the 58,195 lie on M3, M5 and M7 in and next to the ingress fence
 (x = 0 to 20 um). Dealing the rows by lane pin instead gave 83,846 there. The hold buffers
-of the ingress register are the rest of the cause: about 1,100 of them sit on the paths
-from ``hdr_*`` to the register's D pins, because the register is clocked about 46 ps after
-the mean arrival that the port budgets count from. Widening the ingress fence to 32 um and
+of the ingress register are the rest of the cause: 1,101 of them sit on the paths from
+``hdr_*`` to the register's D pins, two or three a bit. We have not found why. The register
+is clocked within 25 ps of the mean arrival that the port budgets count from (765 to 785 ps
+against 785 at SS, 486 to 505 against 509 at FF), so a late clock does not explain them.
+A probe that read the SDC before setting ``::clock_tree_built`` timed these paths without
+the reference pin and settled nothing. ``res_valid``, a port register, is clocked at 864 ps
+against the mean of 785 at SS (583 against 509 at FF), more than sign-off's port-skew bar
+allows. Widening the ingress fence to 32 um and
 the egress fence to 24 um was tried once (``build/srhv_c``). It left hold buffers outside
 the fence that no longer fit in the 3 um strip for the port buffers, and legalisation
 failed::
