@@ -95,11 +95,25 @@ route stage's settings with no congestion passes.
 After the tree, 40,000 of the 58,195 lie on M3, M5 and M7 in and next to the ingress fence
 (x = 0 to 20 um). Dealing the rows by lane pin instead gave 83,846 there. The hold buffers
 of the ingress register are the rest of the cause: 1,101 of them sit on the paths from
-``hdr_*`` to the register's D pins, two or three a bit. We have not found why. The register
-is clocked within 25 ps of the mean arrival that the port budgets count from (765 to 785 ps
-against 785 at SS, 486 to 505 against 509 at FF), so a late clock does not explain them.
-A probe that read the SDC before setting ``::clock_tree_built`` timed these paths without
-the reference pin and settled nothing. ``res_valid``, a port register, is clocked at 864 ps
+``hdr_*`` to the register's D pins, two or three a bit. The register is clocked within
+25 ps of the mean arrival that the port budgets count from (765 to 785 ps against 785 at
+SS, 486 to 505 against 509 at FF), so a late clock does not explain them. The 5% derates
+do. At FF the input delay starts from the reference register's early arrival and the hold
+check ends at the ingress register's late one, and the two paths share no clock pessimism
+to remove::
+
+     0.0    0.0   clock clk (rise edge)
+   478.5  478.5   clock network delay (propagated)
+    20.0  498.5 v input external delay
+   ...
+   529.7  529.7   clock network delay (propagated)
+     8.0  537.7   clock uncertainty
+     0.0  537.7   clock reconvergence pessimism
+     6.0  543.7   library hold time
+
+The 51 ps between the two arrivals, on a tree of about 500 ps at FF, is more than the
+20 ps minimum input delay covers, so every header bit needs about 45 ps of buffers. Less
+insertion delay in the top's tree is the fix to try. ``res_valid``, a port register, is clocked at 864 ps
 against the mean of 785 at SS (583 against 509 at FF), more than sign-off's port-skew bar
 allows. Widening the ingress fence to 32 um and
 the egress fence to 24 um was tried once (``build/srhv_c``). It left hold buffers outside

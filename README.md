@@ -57,9 +57,11 @@ Open:
   stages filled the spine (design review L1). With the column stage kept whole, the inbound
   repeaters placed by script, synthesis buffers removed and the drop counters fenced at the
   egress (run `srhv_spine`), the first pass after the clock tree overflows by 58,195, most of
-  it in the ingress fence, where about 1,100 hold buffers sit on the header inputs. The
-  ingress register is clocked within 25 ps of the mean arrival at SS and FF, so why hold
-  repair put them there is not found yet. `res_valid`, a port register, is clocked 79 ps
+  it in the ingress fence, where about 1,100 hold buffers sit on the header inputs. They
+  come from the clock's on-chip variation: at FF the reference register's early arrival
+  (478.5 ps) and the ingress register's late arrival (529.7 ps) differ by 51 ps, which the
+  20 ps minimum input delay does not cover. A top clock tree with less insertion delay is
+  the fix to try. `res_valid`, a port register, is clocked 79 ps
   after the mean at SS, more than sign-off's port-skew bar allows. Setup after the tree misses
   by 22.9 ps on the drop counters' clock gate enables. So the top has no routed database,
   GDS, extracted timing, IR-drop map or whole sign-off run, and `make signoff` does not
