@@ -128,3 +128,25 @@ buffers that repair put on the path before its branch.
 
 The spine stays 99.1 um tall. Over the spine M2, M4 and M6 were 55%, 45% and 27% used on
 the placed first pass, against 90%, 77% and 66% before.
+
+Checks on this database
+-----------------------
+
+The scan shift simulation and the four-state check ran on netlists written from this run's
+clock tree database (``build/srhv_b/4_cts.odb``) with the routed lane, since the column
+modules, the spine repeaters and the removed synthesis buffers all change the top's
+netlist::
+
+   SCAN PASS: 37 chains
+   scan_shift top: PASS
+   977 results and 20 reads checked
+   XCHECK PASS
+
+Flat timing and the target checks were not run on it.
+
+Not run
+-------
+
+Global routing with 20 congestion passes (``build/srhv_d``, the grid stage's settings
+otherwise unchanged) had not finished when this record was written. Detailed routing, the
+ECO, the GDS, the IR map and a whole sign-off run of the top were not made.
