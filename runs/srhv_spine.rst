@@ -147,6 +147,9 @@ Flat timing and the target checks were not run on it.
 Not run
 -------
 
-Global routing with 20 congestion passes (``build/srhv_d``, the grid stage's settings
-otherwise unchanged) had not finished when this record was written. Detailed routing, the
+Global routing with 20 congestion passes (``build/srhv_d``, the stage's settings otherwise
+unchanged) was stopped unfinished after 2 hours 15 minutes. It reached pass 8 about
+10 minutes after its first pass, and the later passes took several minutes each. A run
+with the stock 50 passes (``build/srhv_b``) was stopped after 3 hours for the same reason.
+Neither wrote a database or its overflow. Detailed routing, the
 ECO, the GDS, the IR map and a whole sign-off run of the top were not made.

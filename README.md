@@ -63,7 +63,8 @@ Open:
   20 ps minimum input delay does not cover. A top clock tree with less insertion delay is
   the fix to try. `res_valid`, a port register, is clocked 79 ps
   after the mean at SS, more than sign-off's port-skew bar allows. Setup after the tree misses
-  by 22.9 ps on the drop counters' clock gate enables. So the top has no routed database,
+  by 22.9 ps on the drop counters' clock gate enables. Global routing with 20 congestion
+  passes was stopped unfinished after 2 hours 15 minutes. So the top has no routed database,
   GDS, extracted timing, IR-drop map or whole sign-off run, and `make signoff` does not
   complete.
 - Flat timing across both levels, the top's routing layers and the clock arrival at the lane
