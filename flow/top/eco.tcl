@@ -5,6 +5,8 @@ load_top
 set_propagated_clock [all_clocks]
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Hold cells are free, as in the clock tree stage
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ASAP7 has one set of extraction rules, so both corners read one SPEF.
