@@ -23,7 +23,7 @@ check_env := LANE_ODB=$(CHECK_LANE_ODB) TOP_ODB=$(CHECK_TOP_ODB) CHECKS_DIR=$(CH
   FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp
 check_openroad := openroad -threads 2 -no_init -no_splash -exit
 
-.PHONY: signoff scan-shift xcheck flat-timing check-targets
+.PHONY: signoff scan-shift bist-netlist xcheck flat-timing check-targets
 
 # Every step runs, so that one run shows every failure. A level counts only
 # with SIGNOFF PASS, since OPEN also exits with 0. The sign-off runs stay on
@@ -37,7 +37,7 @@ signoff: lane-final lane-gds lane-views $(SIGNOFF_TOP_TARGETS)
 	  signoff run $$config -j $(SIGNOFF_JOBS) 2>&1 | tee $$log; \
 	  tail -1 $$log | grep -q '^SIGNOFF PASS' || echo "signoff run $$config" >> $(CHECKS_DIR)/signoff_failed.txt; \
 	done
-	@for check in scan-shift xcheck flat-timing check-targets; do \
+	@for check in scan-shift bist-netlist xcheck flat-timing check-targets; do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check || echo $$check >> $(CHECKS_DIR)/signoff_failed.txt; \
 	done
@@ -52,6 +52,10 @@ scan-shift:
 	$(check_env) scripts/scan_shift.sh lane || status=1; \
 	$(check_env) scripts/scan_shift.sh top || status=1; \
 	exit $$status
+
+# BIST of every lane on the netlists, with good macros and with a stuck bit
+bist-netlist:
+	@$(check_env) scripts/bist_netlist.sh
 
 # Unknown control outputs after reset, on the RTL and then the netlists
 xcheck:
