@@ -109,5 +109,5 @@ its ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Veril
 | `model/`, `tests/cases/` | the reference model, and the directed cases with their generator |
 | `tb/` | the testbench and its runs |
 | `constraints/`, `flow/`, `signoff/` | SDCs by mode, the flow by stage, the sign-off configurations |
-| `scripts/` | CI and the project's own checks (scan shift, four-state, flat timing, targets, floorplan) |
+| `scripts/` | CI and the project's own checks (scan shift, BIST on the netlists, four-state, flat timing, targets, floorplan) |
 | `runs/` | the run table, a record of each run that decided something, layout pictures |
