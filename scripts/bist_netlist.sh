@@ -7,6 +7,7 @@ lane_odb=${LANE_ODB:-build/srhv_lane/final.odb}
 top_odb=${TOP_ODB:-build/srhv/6_final.odb}
 out=${CHECKS_DIR:-build/checks}/bist_netlist
 stuck_lane=${BIST_STUCK_LANE:-5}
+stuck_macro=${BIST_STUCK_MACRO:-u_key1}
 stuck_bit=${BIST_STUCK_BIT:-77}
 fail_lane=${BIST_FAIL_LANE:-$stuck_lane}
 
@@ -29,9 +30,9 @@ for level in srhv_lane:"$lane_odb" srhv:"$top_odb"; do
 done
 scripts/cell_models.sh "$out/models" > /dev/null || fail "cell models"
 lanes=$(grep -c '^ *srhv_lane ' "$out/srhv.v" || true)
-macros=$(grep -c '^ *fakeram_256x128 ' "$out/srhv_lane.v" || true)
 [ "$lanes" -gt 0 ] || fail "no srhv_lane instance in the top netlist"
-[ "$macros" -gt 0 ] || fail "no fakeram_256x128 instance in the lane netlist"
+grep -q "^ *fakeram_256x128 \\\\u_table\\.$stuck_macro\\.u_macro " "$out/srhv_lane.v" \
+  || fail "no macro u_table.$stuck_macro.u_macro in the lane netlist"
 [ "$stuck_lane" -lt "$lanes" ] || fail "lane $stuck_lane does not exist, the top has $lanes"
 
 # Bench
@@ -49,10 +50,11 @@ timeout 3600 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -W
   > "$out/build.log" 2>&1 || { grep -A3 '%Error' "$out/build.log" | head -12 || true; fail "verilator, see $out/build.log"; }
 echo "bist_netlist: built in $((SECONDS - start)) s"
 
-# Good macros, then one stuck bit in the macros of one lane
+# Good macros, then one stuck bit in one macro of one lane
+stuck_path=g_lane[$stuck_lane].u_lane.u_table.$stuck_macro
 runs=(
   "good +test=bist"
-  "stuck +test=bist_fail +fakeram_stuck=g_lane[$stuck_lane] +fakeram_stuck_bit=$stuck_bit +fail_lane=$fail_lane"
+  "stuck +test=bist_fail +fakeram_stuck=$stuck_path +fakeram_stuck_bit=$stuck_bit +fail_lane=$fail_lane"
 )
 start=$SECONDS
 for run in "${runs[@]}"; do
@@ -70,9 +72,9 @@ echo "bist_netlist: ran in $((SECONDS - start)) s"
 
 # Results
 # Besides the bench's verdict, the last BIST_FAIL read (0x02C) must name the
-# failing lane alone. The model's own lines must show the stuck bit in every
-# macro of that lane and in no other, because a fault in one macro would
-# already set the lane's BIST_FAIL bit.
+# failing lane alone. The model's lines must show the stuck bit in the one
+# macro named and in no other, or the run would not show that the BIST finds
+# a single faulty macro.
 result=0
 for run in "${runs[@]}"; do
   name=${run%% *}
@@ -81,15 +83,15 @@ for run in "${runs[@]}"; do
   last=$(grep -v '^- ' "$log" | tail -1 || true)
   bist_fail=$(sed -n 's/.*apb read  0x02c \([0-9a-f]*\).*/\1/p' "$log" | tail -1)
   stuck=$(grep -c 'stuck at 1' "$log" || true)
-  stuck_elsewhere=$(grep 'stuck at 1' "$log" | grep -vc "g_lane\[$stuck_lane\]" || true)
+  stuck_elsewhere=$(grep 'stuck at 1' "$log" | grep -vFc "$stuck_path.u_macro:" || true)
   if [ "$name" = good ]; then
     expected_fail=00000000
     expected_stuck=0
   else
     expected_fail=$(printf '%08x' $((1 << fail_lane)))
-    expected_stuck=$macros
+    expected_stuck=1
   fi
-  summary="BIST_FAIL ${bist_fail:-not read}, $stuck macros with a stuck bit"
+  summary="BIST_FAIL ${bist_fail:-not read}, stuck macros $stuck"
   if [ "$status" = 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' "$log" \
      && [ "$bist_fail" = "$expected_fail" ] && [ "$stuck" -eq "$expected_stuck" ] && [ "$stuck_elsewhere" -eq 0 ]; then
     echo "bist_netlist $name: PASS: $summary"
