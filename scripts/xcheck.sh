@@ -46,8 +46,8 @@ esac
 # Simulation
 iverilog -g2012 -DSCAN_BITS=$((4 * lanes + 5)) -s xcheck_tb -o "$out/sim.vvp" \
   sim/fakeram_256x128.sv "${sources[@]}" scripts/xcheck_tb.sv > "$out/compile.log" 2>&1 \
-  || { grep -v 'sorry' "$out/compile.log" | tail -5; fail "iverilog"; }
+  || { grep -v 'sorry' "$out/compile.log" | tail -5 || true; fail "iverilog"; }
 vvp -n "$out/sim.vvp" > "$out/sim.log" 2>&1 || true
-tail -12 "$out/sim.log" | grep -v finish
+tail -12 "$out/sim.log" | grep -v finish || true
 grep -q '^XCHECK PASS' "$out/sim.log" || fail "see $out/sim.log"
 echo "xcheck $source_kind: PASS"
