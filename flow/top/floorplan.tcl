@@ -75,18 +75,21 @@ source $::env(TOP_PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Ingress and egress fences
 # The window register sits at the west end of the spine next to hdr_*, and the
-# result register at the east end next to res_*. A 3 um strip stays free at each
+# result register at the east end next to res_*. A strip stays free at each
 # edge for the port buffers, which join no group. The drop counters read the
 # result register's verdict, so they share its fence. Left free, they settled
 # at the west end, and the verdict bits to res_* then ran there and back.
+#
+# The egress fence is twice as wide, with a 6 um strip, because it also holds
+# the counters' adders. At 16 um with a 3 um strip, the first global route
+# overflowed by 7,400 where wires enter it and by 4,500 in the strip.
 set dbu [$block getDbUnitsPerMicron]
-set fence_width 16.0
 set fence_low [expr {round(($inset + $lane_height + 1.0) * $dbu)}]
 set fence_high [expr {round(($north - 1.0) * $dbu)}]
 set fences [list \
-  ingress 3.0 {u_ingress.lane_data* u_ingress.lane_meta* u_ingress.u_window_gate*} \
-  egress [expr {$die_width - 3.0 - $fence_width}] {u_return.res_result* u_return.res_valid* u_return.u_egress_gate* u_counters.*}]
-foreach {name left patterns} $fences {
+  ingress 3.0 16.0 {u_ingress.lane_data* u_ingress.lane_meta* u_ingress.u_window_gate*} \
+  egress [expr {$die_width - 6.0 - 32.0}] 32.0 {u_return.res_result* u_return.res_valid* u_return.u_egress_gate* u_counters.*}]
+foreach {name left fence_width patterns} $fences {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [expr {round($left * $dbu)}] $fence_low \
@@ -104,6 +107,40 @@ foreach {name left patterns} $fences {
   }
   if {!$members} {
     error "fence $name matches no instance"
+  }
+
+  # Flat synthesis names the logic between the registers _N_, so the counters'
+  # adders and the result stage's gates matched no pattern. Left out, 2,100 of
+  # them lined the fence's west edge and its nets overflowed M2 to M6 there.
+  # A cell of that kind whose loads all lie in the fence joins it, and so on
+  # back through its fan-in.
+  for {set pass 0} {$pass < 64} {incr pass} {
+    set added 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || ![string match {_*_} [$inst getName]]} continue
+      set inside 1
+      set loads 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]]} {
+          set inside 0
+        }
+        foreach load [$net getITerms] {
+          if {[$load isOutputSignal]} continue
+          incr loads
+          if {[[$load getInst] getGroup] ne $group} {
+            set inside 0
+          }
+        }
+      }
+      if {$inside && $loads} {
+        $group addInst $inst
+        incr added
+        incr members
+      }
+    }
+    if {!$added} break
   }
   puts [format "fence %s: %d instances in %.1f x %.1f um at x = %.1f um" \
     $name $members $fence_width [expr {double($fence_high - $fence_low) / $dbu}] $left]

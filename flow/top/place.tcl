@@ -28,6 +28,33 @@ estimate_parasitics -placement
 # column of trunk and both stubs, is about 230 um long and is left whole.
 buffer_ports
 repair_design -max_wire_length 300
+
+# Long-wire repeaters in the channels
+# repair_design puts repeaters on the Steiner tree, which does not see the
+# lanes, so the APB, test and scan nets from the south ports got repeaters in
+# the channels beside other columns. The wire between two channels then ran
+# over a lane, where the top has no horizontal track, and global routing had
+# to detour each of them through the spine. They move to the spine's edge
+# above or below their channel.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set lane_height [um [[[lindex [lane_instances] 0] getMaster] getHeight]]
+set spine_low [expr {round(([[odb::dbDoubleProperty_find $block srhv_south_row] getValue] + $lane_height + 0.5) * $dbu)}]
+set spine_high [expr {round(([[odb::dbDoubleProperty_find $block srhv_north_row] getValue] - 0.5) * $dbu)}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match wire* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  set height [[$inst getMaster] getHeight]
+  if {$y + $height <= $spine_low} {
+    $inst setLocation $x $spine_low
+    incr moved
+  } elseif {$y >= $spine_high} {
+    $inst setLocation $x [expr {$spine_high - $height}]
+    incr moved
+  }
+}
+puts "channel repeaters moved to the spine: $moved"
 detailed_placement
 
 # Setup repair on legal positions, then legalise what it added
