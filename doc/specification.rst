@@ -288,9 +288,15 @@ Rows are dealt in the order of each bit's source (its header port and ingress re
 so that the bits leave the west end without crossing one another.
 
 The ingress register sits in a fence 16 um wide at the west end of the spine, and the
-egress register with the drop counters in another at the east end. The drop counters
-count the verdicts that leave the egress register, so they share its fence. Hold buffers
-within 20 um of a fence whose loads all lie in it join the fence before each legalisation.
+egress register with the drop counters in another, 32 um wide, at the east end. The drop
+counters count the verdicts that leave the egress register, so they share its fence. Flat
+synthesis gives the gates between registers no module name, so a gate joins a fence when
+all of its loads lie in it, and so on back through its fan-in. The counters' adders, left
+out, lined the fence's edge and overflowed every layer there. A strip stays free between
+each fence and the die edge for the port buffers, 3 um at the west and 6 um at the east.
+Hold buffers within 20 um of a fence whose loads all lie in it join the fence before each
+legalisation. Long-wire repeaters never stay in a channel beside another column, because
+the top has no horizontal track over a lane.
 
 The height comes from the horizontal tracks. M4 gives 20.8 tracks per um and M6 15.6. The
 grid's M6 straps take 13.0% of M6, which leaves 34.42 tracks per um over both layers. The
@@ -363,6 +369,22 @@ output delay of 670 ps. If either hop does not close, one spine register stage i
 and the latency grows by one, within the specification's limit of 22 cycles. The top's
 clock tree reaches each lane's ``clk`` pin early by that lane's insertion delay, so that
 the spine hops have no large hold problem.
+
+The lane pins hang on a clock trunk of their own, a buffer at the ``clk`` port, one in the
+middle of the spine, a branch on each side and a tap at each column. The tree builder
+then balances the top's registers alone. Given the lanes as sinks, it delayed every
+register branch by the lane pin's arrival plus the lane's insertion delay (81 delay
+buffers, 785 ps at SS). Once the tree is built, each lane's flops are brought to the mean
+register arrival, by stages ahead of the register tree's root or ahead of a lane pin.
+
+The port budgets count from the mean arrival, and the 5% derates leave about a tenth of
+the latency between one register's early arrival and another's late one. At FF that is
+more than the header's 20 ps minimum input delay, and the same holds for ``res_*`` with
+a minimum output delay of 0. So the ingress registers are clocked 22 ps before the mean
+at FF and the result registers 18 ps after it. The offsets nearly double at SS (43 and
+38 ps), inside sign-off's bar for port registers of 5% of the period. A group of port
+registers behind one clock gate moves to a nearby, earlier net of the tree, or gets
+stages beside its clock pin.
 
 Sizing
 ------
