@@ -111,3 +111,11 @@ hold, with ideal clocks before the tree. Area is the placed cell area with macro
      - 58,195 at the first pass
      - not routed
      - 97,594
+   * - `srhv_clock <srhv_clock.rst>`_
+     - top placed and clock tree with the lane trunk, skewed port registers and the wider egress fence (``build/srhv_g``)
+     - +4.7
+     - 0
+     - +8.7
+     - 3,569 at the first pass
+     - not routed
+     - 97,397
