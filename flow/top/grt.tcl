@@ -26,17 +26,10 @@ pin_access
 global_route -congestion_iterations 20 -allow_congestion \
   -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
 
-# Repair on global-route parasitics
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 40
-global_route -start_incremental
-join_fences
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repair.rpt
+# No repair here. On global-route parasitics repair_design reroutes the
+# touched nets for every repeater that it tries, and after the route itself
+# it had not finished in 30 minutes. The ECO stage repairs on extracted
+# parasitics instead.
 check_placement -verbose
 global_connect
 
