@@ -10,8 +10,6 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set reports $::env(TOP_BUILD)/reports
 detailed_route \
   -output_drc $reports/5_2_route_drc.rpt \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -droute_end_iter 30 \
   -verbose 1
 

@@ -82,8 +82,6 @@ global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestio
 
 detailed_route \
   -output_drc $reports/5_3_eco_drc.rpt \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -droute_end_iter 30 \
   -verbose 1
 
