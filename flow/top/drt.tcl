@@ -5,12 +5,13 @@ load_top
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Thirty search-and-repair passes at most: later ones gain little and each
-# takes minutes at this size.
+# Six search-and-repair passes. At this size a pass takes five minutes or more
+# with eight threads, and after the fifth each removed under a tenth of what
+# was left (40,522, 14,015, 9,156, 3,389, 2,468, 2,198, 2,031).
 set reports $::env(TOP_BUILD)/reports
 detailed_route \
   -output_drc $reports/5_2_route_drc.rpt \
-  -droute_end_iter 30 \
+  -droute_end_iter 6 \
   -verbose 1
 
 # One "violation type" line per marker

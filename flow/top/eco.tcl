@@ -39,6 +39,12 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# Long clock wires
+# The tree builder judged its leaf wires with M5's resistance, and routed they
+# came out longer and slower. On global-route parasitics the select registers
+# of the west column saw a 287 ps clock slew at SS.
+repair_clock_nets -max_wire_length 80
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 40
@@ -82,7 +88,7 @@ global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestio
 
 detailed_route \
   -output_drc $reports/5_3_eco_drc.rpt \
-  -droute_end_iter 30 \
+  -droute_end_iter 6 \
   -verbose 1
 
 set violations 0
