@@ -10,12 +10,15 @@ ASAP7 at 1.0 GHz as eight hardened lanes of three SRAM macros each under one top
 ![Placed top: eight lanes (blue) on both sides of the spine](runs/srhv_place.png)
 
 **Status: not signed off.** The lane partition has a whole sign-off run with SIGNOFF PASS
-(commit 942a9c8, run `srhv_lane_signoff`). The top is placed and has its clock tree, but it
-is not yet routed, so it has no whole sign-off run, and the block as a whole is not signed
-off. The lane's figures below come from commit 942a9c8. The top's come from the runs that the
-table names: `srhv_spine` was built from commit 824ac04, and the older `srhv_route` from
-a213795. The RTL was frozen at 93d7ee2, and one change has been made since, with its reason
-in the specification (section RTL freeze).
+(commit 942a9c8, run `srhv_lane_signoff`). The top is placed, has its clock tree and is
+routed globally and in detail, with violations left (runs `srhv_clock` and
+`srhv_top_route`). Its whole sign-off run and the project's own checks on its final
+netlist are in `runs/srhv_top_route.rst` once they end, and the block as a whole is not
+signed off. The lane's figures below come from commit 942a9c8. The top's come from the
+runs that the table names: `srhv_clock` and `srhv_top_route` were built from commits
+41900d4 to 793b187, `srhv_spine` from 824ac04 and `srhv_route` from a213795. The RTL was
+frozen at 93d7ee2, and one change has been made since, with its reason in the
+specification (section RTL freeze).
 
 ## Targets
 
@@ -27,8 +30,8 @@ in the specification (section RTL freeze).
 | placed cells | about 210,000 | about 168,000 projected (not met, see below) | runs `srhv_lane_place`, `srhv_spine` |
 | lane setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +16.6 ps, routed and extracted, every mode | lane sign-off, run `srhv_lane_signoff` |
 | lane hold at FF | 8 ps uncertainty | +8.0 ps | lane sign-off, run `srhv_lane_signoff` |
-| top setup at SS | as above | -22.9 ps after the clock tree, placement parasitics (not met) | run `srhv_spine` |
-| top hold at FF | 8 ps uncertainty | +7.6 ps after the clock tree, placement parasitics | run `srhv_spine` |
+| top setup at SS | as above | +4.7 ps after the clock tree on placement parasitics, -193.7 ps on global-route parasitics (not met) | runs `srhv_clock`, `srhv_top_route` |
+| top hold at FF | 8 ps uncertainty | +8.7 ps after the clock tree on placement parasitics, -37.2 ps on global-route parasitics (not met) | runs `srhv_clock`, `srhv_top_route` |
 | header input delay | 400 ps | in the SDC, sign-off `sdc` check passes | early sign-off |
 | result output delay | 450 ps | in the SDC, sign-off `sdc` check passes | early sign-off |
 | APB | 100 MHz, asynchronous, 5 ns each way | crossings bounded at 1.0 ns, sign-off `crossings` passes on the placed top | run `srhv_place` |
@@ -52,21 +55,17 @@ extracted and signed off.
 
 Open:
 
-- The top is not routed. Its first global route (run `srhv_route`) overflowed by 827,588,
-  because 16,963 repair buffers and a netlist that had merged the return multiplexer's column
-  stages filled the spine (design review L1). With the column stage kept whole, the inbound
-  repeaters placed by script, synthesis buffers removed and the drop counters fenced at the
-  egress (run `srhv_spine`), the first pass after the clock tree overflows by 58,195, most of
-  it in the ingress fence, where about 1,100 hold buffers sit on the header inputs. They
-  come from the clock's on-chip variation: at FF the reference register's early arrival
-  (478.5 ps) and the ingress register's late arrival (529.7 ps) differ by 51 ps, which the
-  20 ps minimum input delay does not cover. A top clock tree with less insertion delay is
-  the fix to try. `res_valid`, a port register, is clocked 79 ps
-  after the mean at SS, more than sign-off's port-skew bar allows. Setup after the tree misses
-  by 22.9 ps on the drop counters' clock gate enables. Global routing with 20 congestion
-  passes was stopped unfinished after 2 hours 15 minutes. So the top has no routed database,
-  GDS, extracted timing, IR-drop map or whole sign-off run, and `make signoff` does not
-  complete.
+- The top's routing is not clean. With the lanes on a clock trunk of their own, the port
+  registers skewed for hold and the egress fence widened (run `srhv_clock`), the first
+  global-route pass after the tree overflows by 3,569 (58,195 in run `srhv_spine`), and
+  twenty congestion passes leave 3,119. The detailed router's passes take five minutes
+  or more each, so the stage stops after six, with violations left (run
+  `srhv_top_route`). On global-route parasitics the return hop from the west column
+  misses setup by 193.7 ps, where a select register sees a 287 ps clock slew and drives
+  1,120 gates. The ECO stage buffers long clock wires and repairs on extracted
+  parasitics, but had not been run on this database when these figures were taken.
+- The port registers are clocked up to 43 ps from the mean arrival at SS, inside the
+  50 ps bar but close to it. Lanes 0 and 1 are clocked 17 to 23 ps after their target.
 - Flat timing across both levels, the top's routing layers and the clock arrival at the lane
   pins have only been run on placed data with estimated parasitics (run
   `srhv_checks_placed`), or not at all.
