@@ -66,6 +66,39 @@ and after the fifth each removed less than a tenth of what was left:
 Thirty passes would not have ended within a working session, so the stage stops after
 six.
 
+Of the 2,031 violations left, 1,933 lie east of x = 500 um, between y = 75 and 125 um
+(shorts 804, end-of-line keep-out 758, then spacing). Their nets are the outputs of lanes
+6 and 7 (``out_data``, ``out_meta``), the return chain and the last column's stage::
+
+   Short
+     srcs: net:_01749_ net:g_lane\[6\].out_data\[16\]
+     bbox = (510.7990, 104.2920) - (510.8270, 104.3100) on Layer M2
+
+The widened egress fence covers x = 477 to 509 um, over the east end of lanes 6 and 7,
+whose output pins lie along the spine's edges. The last column's AND-OR cells for those
+pins could not be placed inside the exclusive fence, and crowded the 6 um strip of output
+buffers beyond it. A fence that leaves the rows next to the spine's edges free is the fix
+to try.
+
+Routed timing, before the ECO
+-----------------------------
+
+``flow/top/final.tcl`` and ``flow/top/gds.tcl`` were run on the routed database
+(``5_2_route.odb``) into ``build/srhv_pre`` while the ECO stage ran on its own, so that
+the whole sign-off could start. On the extracted parasitics, in the final stage's own
+report::
+
+   worst slack max -310.0
+   worst slack min -27.9
+   tns max -56873.2
+   tns min -3273.3
+
+Setup misses on the same return hop from the west column's select register. Hold misses
+on the east lanes' outputs into the result register (lane 6, -27.4 ps) and on the header
+inputs (-27.1 ps), where the placement-time repair ran on estimates. 1,098 pins break a
+slew, capacitance or fanout limit, most of them the AND gates that the columns' select
+trees drive (up to 495 ps against 320).
+
 Not yet run
 -----------
 
