@@ -119,3 +119,11 @@ hold, with ideal clocks before the tree. Area is the placed cell area with macro
      - 3,569 at the first pass
      - not routed
      - 97,397
+   * - `srhv_top_route <srhv_top_route.rst>`_
+     - top routed (six detailed-route passes) and streamed, first whole sign-off run, before the ECO (``build/srhv_g``, ``build/srhv_pre``)
+     - -310.0
+     - -56,873
+     - -27.9
+     - 3,119 after 20 passes
+     - 2,031 router violations, 131 sign-off markers
+     - see record

@@ -99,9 +99,77 @@ inputs (-27.1 ps), where the placement-time repair ran on estimates. 1,098 pins 
 slew, capacitance or fanout limit, most of them the AND gates that the columns' select
 trees drive (up to 495 ps against 320).
 
-Not yet run
------------
+Whole sign-off run
+------------------
 
-When this record was written the detailed route of this database was still in its
-passes, so the GDS, the extracted timing, the ECO stage, the whole sign-off run and the
-project's own checks on the final netlist were not yet available.
+``signoff run signoff/srhv.toml -j 11`` ran on the routed database before the ECO
+(``build/srhv`` pointing at ``build/srhv_pre``), with power fed at the 810 bump points of
+each rail. Every failure stands in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, design, equiv, bench, coverage, rtl, gatesim, placement, mutants
+     - pass
+   * - structure
+     - fail: ``apb_paddr[1:0]`` unread. They are ignored by design, and an ``[[allow]]``
+       entry with that reason was added after this run.
+   * - lvs
+     - fail: 37 shorts, one of them VDD to VSS, at the east end and the header pins
+   * - grid, crossings, macros, power, parasitics, corners
+     - pass
+   * - drc
+     - fail: 131 markers of 9 rules, at x = 509 to 514 um near y = 105 um
+   * - ir
+     - pass: worst drop 11.0 mV at TT (1.57% of 0.7 V), map ``runs/srhv_ir.png``
+   * - electrical
+     - fail: 1,043 pins over the 320 ps slew limit at SS, on the columns' select trees
+   * - slack
+     - fail: setup -310.0 ps (SS), hold -27.9 ps (SS and FF), output setup -101.5 ps
+
+::
+
+   fail setup/func/SS: -0.31002 ns (at least 0), u_return.g_column[0].u_column/select[0]$_SDFF_PN0_/QN to u_return.res_result[201]$_DFF_P_/D
+   fail hold/func/FF: -0.027391 ns (at least 0), g_lane[6].u_lane/out_data[85] to u_return.res_result[85]$_DFF_P_/D; 109 of 16286 endpoints miss
+   fail slew/func/SS: 1043 pins over; worst u_return.g_column[1].u_column/_1495_/C 0.4946 ns (at most 0.32)
+   PASS  ir           2 of 2 items passed, 3988 s
+
+The clocks, sdc, constrained, exceptions and routing checks had not reported when this
+record was written.
+
+Project checks
+--------------
+
+``make scan-shift xcheck bist-netlist flat-timing check-targets`` on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift
+     - pass: 37 chains at the top and 4 in the lane
+   * - four-state, RTL and netlist
+     - RTL pass. Netlist fail: ``scan_out[34]`` is unknown until the first counter
+       snapshot, because chain 34 ends on ``u_counters.snapshot_value[6]``, which has no
+       reset and is clocked only on a snapshot.
+   * - BIST on the netlists
+     - pass: every lane passes with good macros, and only lane 5 fails with bit 77 stuck
+   * - flat timing
+     - fail in every mode and corner: setup -310.0 ps and hold -47.7 ps at SS in func
+   * - targets
+     - pass: channels 11.664 um, SLVT 9.1%, lane utilization 52.83%, every signal net
+       within its level's layers. Fail: result registers up to 94.4 ps after the mean at
+       SS (mean 53 ps), and 40 top nets on M6 over a lane.
+
+The result registers were aimed 18 ps after the mean at FF, which the clock stage read as
+37 ps at SS, and routing added the rest. The flat run reads the lane's own flops within
+12 ps of the mean.
+
+Not run
+-------
+
+The ECO stage was still routing its 2,951 changed nets at the end of this session, so
+there is no database after the ECO and no sign-off of one. The lane was not run again.

@@ -84,6 +84,13 @@ scheme = "qualified"
 from = ["u_counters.snapshot_value*"]
 reason = "snapshot held in the core until the next command, loaded into COUNT on the synchronized acknowledge"
 
+# Structure
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32 bits wide and apb_paddr is a byte address, so bits 1:0 are ignored (Interface specification, section Top ports)"
+
 # Scan
 
 [[inserted]]

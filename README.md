@@ -10,15 +10,16 @@ ASAP7 at 1.0 GHz as eight hardened lanes of three SRAM macros each under one top
 ![Placed top: eight lanes (blue) on both sides of the spine](runs/srhv_place.png)
 
 **Status: not signed off.** The lane partition has a whole sign-off run with SIGNOFF PASS
-(commit 942a9c8, run `srhv_lane_signoff`). The top is placed, has its clock tree and is
-routed globally and in detail, with violations left (runs `srhv_clock` and
-`srhv_top_route`). Its whole sign-off run and the project's own checks on its final
-netlist are in `runs/srhv_top_route.rst` once they end, and the block as a whole is not
-signed off. The lane's figures below come from commit 942a9c8. The top's come from the
-runs that the table names: `srhv_clock` and `srhv_top_route` were built from commits
-41900d4 to 793b187, `srhv_spine` from 824ac04 and `srhv_route` from a213795. The RTL was
-frozen at 93d7ee2, and one change has been made since, with its reason in the
-specification (section RTL freeze).
+(commit 942a9c8, run `srhv_lane_signoff`). The top is placed, has its clock tree, is
+routed with 2,031 violations left and has a GDS, and it has had its first whole sign-off
+run, on the routed database before the ECO stage (run `srhv_top_route`). That run fails,
+and each failure stands in `signoff/pending` with its figure and cause, so the block as a
+whole is not signed off. The lane's figures below come from commit 942a9c8. The top's
+come from the runs that the table names: `srhv_top_route` and `srhv_clock` were built
+with the scripts of commit 6058014 (stages from synthesis to detailed route, with the
+final and GDS stages run on the detailed-route database), `srhv_spine` from 824ac04 and
+`srhv_route` from a213795. The RTL was frozen at 93d7ee2, and one change has been made
+since, with its reason in the specification (section RTL freeze).
 
 ## Targets
 
@@ -30,20 +31,20 @@ specification (section RTL freeze).
 | placed cells | about 210,000 | about 168,000 projected (not met, see below) | runs `srhv_lane_place`, `srhv_spine` |
 | lane setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +16.6 ps, routed and extracted, every mode | lane sign-off, run `srhv_lane_signoff` |
 | lane hold at FF | 8 ps uncertainty | +8.0 ps | lane sign-off, run `srhv_lane_signoff` |
-| top setup at SS | as above | +4.7 ps after the clock tree on placement parasitics, -193.7 ps on global-route parasitics (not met) | runs `srhv_clock`, `srhv_top_route` |
-| top hold at FF | 8 ps uncertainty | +8.7 ps after the clock tree on placement parasitics, -37.2 ps on global-route parasitics (not met) | runs `srhv_clock`, `srhv_top_route` |
+| top setup at SS | as above | -310.0 ps routed and extracted, before the ECO (not met) | run `srhv_top_route` |
+| top hold at FF | 8 ps uncertainty | -27.9 ps routed and extracted, before the ECO (not met) | run `srhv_top_route` |
 | header input delay | 400 ps | in the SDC, sign-off `sdc` check passes | early sign-off |
 | result output delay | 450 ps | in the SDC, sign-off `sdc` check passes | early sign-off |
 | APB | 100 MHz, asynchronous, 5 ns each way | crossings bounded at 1.0 ns, sign-off `crossings` passes on the placed top | run `srhv_place` |
 | modes | func, shift, capture | an SDC for each at each level | `constraints/` |
-| full scan | every flop but synchronizer first stages | 4 chains a lane, 4 core and 1 APB chain at the top; every chain shifts | run `srhv_checks_placed` |
+| full scan | every flop but synchronizer first stages | 4 chains a lane, 4 core and 1 APB chain at the top; every chain shifts on the routed netlists | run `srhv_top_route` |
 | lane utilization | 53% at the floorplan | 52.83% | run `srhv_lane_place` |
 | channels between lanes | at most 12 um | 11.664 um | run `srhv_checks_placed` |
-| layers | lanes M1 to M6, top M1 to M7, M8 and M9 power only | lane: every signal net on M1 to M6; top not routed yet | run `srhv_checks_placed` |
-| SLVT share | at most 32% of cells | 6.8% (lane 7.1%, top 5.6%) | run `srhv_checks_placed` |
+| layers | lanes M1 to M6, top M1 to M7, M8 and M9 power only | lane on M1 to M6 and top on M1 to M7, but 40 top nets cross a lane on M6 (not met) | run `srhv_top_route` |
+| SLVT share | at most 32% of cells | 9.1% (lane 6.7%, top 24.2%) | run `srhv_top_route` |
 | bumps | 50 um pitch, VDD and VSS checkerboard on M9 | built by the top's grid stage, 1,625 feed points | `signoff/srhv_bumps.toml` |
 | IR drop, lane | 0.8% of the 3% at 1.25 times peak power, so 0.64% at the workload's power | 0.21% (1.46 mV at 17.7 mW, each macro at 2.5 mW) | lane sign-off, map `runs/srhv_lane_ir.png` |
-| IR drop, top | 2.2% of the 3%, so 1.76% at the workload's power | not measured yet (top not routed) | |
+| IR drop, top | 2.2% of the 3%, so 1.76% at the workload's power | 1.57% (11.0 mV at TT), sign-off `ir` passes | run `srhv_top_route`, map `runs/srhv_ir.png` |
 
 ## Open items
 
@@ -55,20 +56,25 @@ extracted and signed off.
 
 Open:
 
-- The top's routing is not clean. With the lanes on a clock trunk of their own, the port
-  registers skewed for hold and the egress fence widened (run `srhv_clock`), the first
-  global-route pass after the tree overflows by 3,569 (58,195 in run `srhv_spine`), and
-  twenty congestion passes leave 3,119. The detailed router's passes take five minutes
-  or more each, so the stage stops after six, with violations left (run
-  `srhv_top_route`). On global-route parasitics the return hop from the west column
-  misses setup by 193.7 ps, where a select register sees a 287 ps clock slew and drives
-  1,120 gates. The ECO stage buffers long clock wires and repairs on extracted
-  parasitics, but had not been run on this database when these figures were taken.
-- The port registers are clocked up to 43 ps from the mean arrival at SS, inside the
-  50 ps bar but close to it. Lanes 0 and 1 are clocked 17 to 23 ps after their target.
-- Flat timing across both levels, the top's routing layers and the clock arrival at the lane
-  pins have only been run on placed data with estimated parasitics (run
-  `srhv_checks_placed`), or not at all.
+- The top's routing is not clean, and its first whole sign-off run fails (run
+  `srhv_top_route`, rows in `signoff/pending`). Twenty global-route congestion passes
+  leave an overflow of 3,119, and six detailed-route passes leave 2,031 violations, 1,933
+  of them at the east end, where the widened egress fence pushed the last column's gates
+  for lanes 6 and 7 into the strip of output buffers. The LVS check finds 37 shorts
+  there and at the header pins, one of them between VDD and VSS.
+- Setup misses by 310 ps on the return hop from the west column: its select register sees
+  a 287 ps clock slew and drives 1,120 AND-OR gates through four buffer levels, and 1,098
+  pins break a slew limit. Hold misses by 27.9 ps on the east lanes' outputs and the header
+  inputs. The ECO stage, which buffers long clock wires and repairs on extracted
+  parasitics, had not ended when these figures were taken.
+- The result registers sit 53 ps after the mean clock arrival on average at SS, and up to
+  94 ps, against the 50 ps bar (`make check-targets`). They were aimed at 18 ps after it
+  at FF, which came to 37 ps at SS on placement parasitics, and routing added the rest.
+- The four-state check fails on the final netlist: `scan_out[34]` is unknown until the
+  first counter snapshot, because that chain ends on `u_counters.snapshot_value[6]`,
+  which has no reset and is clocked only on a snapshot.
+- Flat timing across both levels fails in every mode and corner, with the figures above
+  (`make flat-timing` on the detailed-route database).
 - Placed cells: about 168,000 are projected against the target of about 210,000. The lane's
   function needs about half of the 24,000 cells that were estimated for it, and no logic is
   added to reach a size. Eight lanes remain nearer the target than six.
