@@ -99,6 +99,12 @@ inputs (-27.1 ps), where the placement-time repair ran on estimates. 1,098 pins 
 slew, capacitance or fanout limit, most of them the AND gates that the columns' select
 trees drive (up to 495 ps against 320).
 
+.. image:: srhv_route.png
+
+The picture was drawn by ``flow/lane/picture.tcl`` (the script behind
+``make top-route-picture``) from ``build/srhv_pre/6_final.odb``, with the supply nets
+hidden.
+
 Whole sign-off run
 ------------------
 

@@ -7,7 +7,7 @@ follows a local End SID to a second lookup, checks the inner IPv4 or IPv6 header
 decapsulation, and returns the window with a 32-bit verdict 13 cycles later. It is built in
 ASAP7 at 1.0 GHz as eight hardened lanes of three SRAM macros each under one top level.
 
-![Placed top: eight lanes (blue) on both sides of the spine](runs/srhv_place.png)
+![Routed top before the ECO: eight lanes (blue) on both sides of the spine, run srhv_top_route](runs/srhv_route.png)
 
 **Status: not signed off.** The lane partition has a whole sign-off run with SIGNOFF PASS
 (commit 942a9c8, run `srhv_lane_signoff`). The top is placed, has its clock tree, is
