@@ -134,6 +134,12 @@ each rail. Every failure stands in ``signoff/pending``.
      - fail: 1,043 pins over the 320 ps slew limit at SS, on the columns' select trees
    * - slack
      - fail: setup -310.0 ps (SS), hold -27.9 ps (SS and FF), output setup -101.5 ps
+   * - clocks
+     - fail: port skew 85.8 ps at SS on the result registers (1,308 of 2,221 port
+       registers over 50 ps), clock slew 251.5 ps at TT on the west column's select
+       register (47 pins over 60 ps)
+   * - constrained, sdc
+     - pass
 
 ::
 
@@ -142,8 +148,7 @@ each rail. Every failure stands in ``signoff/pending``.
    fail slew/func/SS: 1043 pins over; worst u_return.g_column[1].u_column/_1495_/C 0.4946 ns (at most 0.32)
    PASS  ir           2 of 2 items passed, 3988 s
 
-The clocks, sdc, constrained, exceptions and routing checks had not reported when this
-record was written.
+The exceptions and routing checks had not reported when this record was written.
 
 Project checks
 --------------
@@ -177,5 +182,6 @@ The result registers were aimed 18 ps after the mean at FF, which the clock stag
 Not run
 -------
 
-The ECO stage was still routing its 2,951 changed nets at the end of this session, so
-there is no database after the ECO and no sign-off of one. The lane was not run again.
+The ECO stage ran on three threads beside the sign-off run. After 78 minutes it was still
+in the detailed route of its 2,951 changed nets, and it was stopped unfinished, so there is
+no database after the ECO and no sign-off of one. The lane was not run again.

@@ -68,7 +68,7 @@ Open:
   inputs. The ECO stage, which buffers long clock wires and repairs on extracted
   parasitics, had not ended when these figures were taken.
 - The result registers sit 53 ps after the mean clock arrival on average at SS, and up to
-  94 ps, against the 50 ps bar (`make check-targets`). They were aimed at 18 ps after it
+  94 ps, against the 50 ps bar (`make check-targets`; sign-off's `clocks` reads 85.8 ps). They were aimed at 18 ps after it
   at FF, which came to 37 ps at SS on placement parasitics, and routing added the rest.
 - The four-state check fails on the final netlist: `scan_out[34]` is unknown until the
   first counter snapshot, because that chain ends on `u_counters.snapshot_value[6]`,
