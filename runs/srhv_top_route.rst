@@ -148,7 +148,12 @@ each rail. Every failure stands in ``signoff/pending``.
    fail slew/func/SS: 1043 pins over; worst u_return.g_column[1].u_column/_1495_/C 0.4946 ns (at most 0.32)
    PASS  ir           2 of 2 items passed, 3988 s
 
-The exceptions and routing checks had not reported when this record was written.
+Exceptions pass. Routing fails 33 of its 37 rules (cut shorts on V2 to V4 and others,
+at the same places), levels fails because the lane's sign-off report predates the
+post-freeze change to ``rtl/top_return.sv``, and record fails because ``runs/signoff.csv``
+has no row for the top. The verdict::
+
+   SIGNOFF FAIL srhv (not signed off): 21 passed; failed: structure, routing, drc, lvs, slack, clocks, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
 
 Project checks
 --------------
