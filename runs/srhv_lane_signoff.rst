@@ -70,6 +70,21 @@ Current run
    * - cell area, utilization
      - 2,465 um2 of cells, 59.8% with taps and macros
 
+Run again after the change to the top's return multiplexer
+------------------------------------------------------------
+
+The top's ``rtl/top_return.sv`` changed after the first pass (a reason from the top's
+report), and the lane's bench lists it, so the top's ``levels`` check no longer took the
+lane's report. The same routed lane and GDS were judged again by
+``signoff run signoff/srhv_lane.toml -j 4`` on commit 6398bbf (run ``srhv_lane_signoff``,
+second run, 13 minutes)::
+
+   SIGNOFF PASS srhv_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   figures: bench_packets_per_clock=1 bench_latency_cycles=13 ... power_mw=17.69 period_ns=1
+   setup_slack_ns=0.016563 hold_slack_ns=0.007996 timed_endpoints=21051 exceptions=6
+
+Every figure equals the first run's, and ``record`` passed against ``runs/signoff.csv``.
+
 The drop map below is drawn from sign-off's ``ir/VDD.voltage.csv`` by ``make lane-ir-map``
 (blue is no drop, red the worst 1.46 mV). The drop stays in the rails between M5 straps and
 is highest in the compare column beside key bank 1. The grid was sized from an estimate of

@@ -60,10 +60,17 @@ clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
   -sink_clustering_enable \
+  -sink_clustering_max_diameter 60 \
   -repair_clock_nets \
   -apply_ndr none
 
+# Clusters at most 60 um across, and no clock wire over 100 um. The top's
+# registers lie far apart outside the fences, and the west column's select
+# registers shared a leaf with sinks 100 um east: its buffer stood 140 um from
+# them, and sign-off read 251 ps of clock slew there at TT (at most 60).
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 100
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1
@@ -164,13 +171,14 @@ detailed_placement
 estimate_parasitics -placement
 
 # Port registers
-# signoff holds the registers on port paths within 30 ps of the mean arrival
-# (5% of the period or 30 ps at every corner). The ingress registers also take
+# signoff holds the registers on port paths within 50 ps of the mean arrival
+# at every corner (5% of the period; its report reads "at most 0.05"). The
+# ingress registers also take
 # the header's 20 ps minimum input delay, counted from the reference register's
 # early arrival, against their own late one: with 5% derates both ways, on a
 # clock at 420 ps at FF, that gap is 42 ps plus their own offset from the mean,
-# and it cost four hold buffers a bit. So the input registers are clocked 22 ps
-# before the mean, and output registers that stray over 25 ps are brought back.
+# and it cost four hold buffers a bit. So the input registers are clocked
+# before the mean, and the output registers are brought to it.
 # A group is all the port registers behind one clock gate, or one register;
 # its handle (the gate's or the register's clock pin) moves up the tree for an
 # earlier clock, and gets BUFx2 stages for a later one.
@@ -380,14 +388,20 @@ proc port_groups {pattern direction} {
   return $groups
 }
 
+#
+# The offsets are set at SS, where they are largest. Set at FF (inputs 22 ps
+# early, outputs 18 ps late), they doubled at SS: sign-off read the window
+# registers 42 ps early and the result registers up to 86 ps late there
+# (the routed tree added the rest), 1,308 of 2,221 over. At SS the inputs now
+# go 25 ps early and the outputs 5 ps early, which routing moved later.
 for {set pass 0} {$pass < 2} {incr pass} {
-  set mean [mean_clock_arrival clk fast]
-  puts [format "port registers: mean %.1f ps at fast, %.1f ps at slow" $mean [mean_clock_arrival clk slow]]
+  set mean [mean_clock_arrival clk slow]
+  puts [format "port registers: mean %.1f ps at slow, %.1f ps at fast" $mean [mean_clock_arrival clk fast]]
   dict for {handle pins} [port_groups hdr_* in] {
-    align_group "[[$handle getInst] getName] (in)" $handle $pins [expr {$mean - 22.0}] 6.0 fast
+    align_group "[[$handle getInst] getName] (in)" $handle $pins [expr {$mean - 25.0}] 6.0 slow
   }
   dict for {handle pins} [port_groups res_* out] {
-    align_group "[[$handle getInst] getName] (out)" $handle $pins [expr {$mean + 18.0}] 6.0 fast
+    align_group "[[$handle getInst] getName] (out)" $handle $pins [expr {$mean - 5.0}] 6.0 slow
   }
 }
 detailed_placement
@@ -456,14 +470,15 @@ estimate_parasitics -placement
 # Hold keeps 10 ps in hand because flat timing reads hold inside a hierarchy
 # a few ps worse than the top alone. Scan links (QN straight into SI) need a
 # buffer each, so the cap on buffers is raised as in the lane.
-repair_timing -setup -setup_margin 5 -repair_tns 100
+# Setup keeps 20 ps in hand for routing.
+repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 40
 join_fences
 detailed_placement
 
 # Once more on the legal positions, since the fenced hold buffers moved
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 40
 join_fences
 detailed_placement

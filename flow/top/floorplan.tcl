@@ -83,13 +83,22 @@ source $::env(TOP_PLATFORM_DIR)/openRoad/make_tracks.tcl
 # The egress fence is twice as wide, with a 6 um strip, because it also holds
 # the counters' adders. At 16 um with a 3 um strip, the first global route
 # overflowed by 7,400 where wires enter it and by 4,500 in the strip.
+#
+# The egress fence leaves 12 um free along both edges of the spine. Spanning
+# the spine's whole height, it held 932 um2 of cells in 3,100 um2, and pushed
+# the last column's AND-OR gates for the result pins of lanes 6 and 7 beside
+# it into the port-buffer strip, where 1,933 of the 2,031 violations that
+# detailed routing left lay (x above 500 um, y 75 to 125 um). The rows by the
+# spine's edges now take those gates next to the lanes' pins.
 set dbu [$block getDbUnitsPerMicron]
-set fence_low [expr {round(($inset + $lane_height + 1.0) * $dbu)}]
-set fence_high [expr {round(($north - 1.0) * $dbu)}]
+set spine_low [expr {$inset + $lane_height}]
 set fences [list \
-  ingress 3.0 16.0 {u_ingress.lane_data* u_ingress.lane_meta* u_ingress.u_window_gate*} \
-  egress [expr {$die_width - 6.0 - 32.0}] 32.0 {u_return.res_result* u_return.res_valid* u_return.u_egress_gate* u_counters.*}]
-foreach {name left fence_width patterns} $fences {
+  ingress 3.0 16.0 1.0 {u_ingress.lane_data* u_ingress.lane_meta* u_ingress.u_window_gate*} \
+  egress [expr {$die_width - 6.0 - 32.0}] 32.0 12.0 {u_return.res_result* u_return.res_valid* u_return.u_egress_gate* u_counters.*}]
+foreach {name left fence_width margin patterns} $fences {
+  set margin [expr {ceil($margin / $row) * $row}]
+  set fence_low [expr {round(($spine_low + $margin) * $dbu)}]
+  set fence_high [expr {round(($north - $margin) * $dbu)}]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [expr {round($left * $dbu)}] $fence_low \

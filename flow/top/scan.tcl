@@ -162,19 +162,93 @@ proc stitch {block flops chain chain_file} {
   if {$drivers != 1 || [llength [$net getBTerms]] != 1} {
     error "$scan_out has $drivers drivers after stitching"
   }
-  puts [format "scan: %s to %s, %d flops" $scan_in $scan_out [llength $flops]]
+  puts [format "scan: %s to %s, %d flops, ending on %s" $scan_in $scan_out [llength $flops] [[lindex $flops end] getName]]
+}
+
+# A chain ends on a register that reset sets and that the free clock drives:
+# one that synthesis named for a synchronous reset without enable ($_SDFF_),
+# on a clock net that no clock gate drives. Ordered by location alone, chain 34
+# ended on u_counters.snapshot_value[6], which has no reset and is clocked
+# only on a snapshot, so scan_out[34] stayed unknown after reset. The nearest
+# such register moves to the chain's end.
+proc reset_end {flop} {
+  if {![string match {*$_SDFF_*} [$flop getName]]} {
+    return 0
+  }
+  set clock [[$flop findITerm CLK] getNet]
+  if {$clock eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$clock getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Each chain ends on the last such register it holds. A chain that holds
+# none takes the nearest one from a chain that holds two or more (27 of the
+# core's flops qualify, mostly at the west end).
+proc end_on_reset {chains} {
+  set count [llength $chains]
+  set spare {}
+  set end {}
+  foreach flops $chains {
+    set found {}
+    foreach flop $flops {
+      if {[reset_end $flop]} {
+        lappend found $flop
+      }
+    }
+    lappend end [lindex $found end]
+    set spare [concat $spare [lrange $found 0 end-1]]
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    if {[lindex $end $index] ne ""} continue
+    if {![llength $spare]} {
+      error "no register with a reset on the free clock for the end of chain $index"
+    }
+    lassign [[lindex $chains $index end] getLocation] x0 y0
+    set best ""
+    foreach flop $spare {
+      lassign [$flop getLocation] x y
+      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $flop
+        set best_distance $distance
+      }
+    }
+    lset end $index $best
+    set spare [lsearch -all -inline -not -exact $spare $best]
+  }
+  set result {}
+  for {set index 0} {$index < $count} {incr index} {
+    set flops [lindex $chains $index]
+    foreach flop $end {
+      set flops [lsearch -all -inline -not -exact $flops $flop]
+    }
+    lappend result [concat $flops [list [lindex $end $index]]]
+  }
+  return $result
 }
 
 set chain_file [open $::env(TOP_BUILD)/scan_chains.txt w]
 puts $chain_file "# chain position instance inversions_from_scan_in"
 set core [by_location $swapped_flops(clk)]
 set count [llength $core]
+set chains {}
 for {set part 0} {$part < 4} {incr part} {
   set first [expr {$part * $count / 4}]
   set last [expr {($part + 1) * $count / 4 - 1}]
-  stitch $block [lrange $core $first $last] [expr {$first_core_chain + $part}] $chain_file
+  lappend chains [lrange $core $first $last]
 }
-stitch $block [by_location $swapped_flops(apb_pclk)] $apb_chain $chain_file
+set part 0
+foreach flops [end_on_reset $chains] {
+  stitch $block $flops [expr {$first_core_chain + $part}] $chain_file
+  incr part
+}
+stitch $block [lindex [end_on_reset [list [by_location $swapped_flops(apb_pclk)]]] 0] $apb_chain $chain_file
 close $chain_file
 
 write_db $::env(TOP_OUT)
