@@ -127,3 +127,11 @@ hold, with ideal clocks before the tree. Area is the placed cell area with macro
      - 3,119 after 20 passes
      - 2,031 router violations, 131 sign-off markers
      - see record
+   * - `srhv_top_grt <srhv_top_grt.rst>`_
+     - top placed, clock tree and global route again with the sign-off run's fixes (``build/srhv_i``, ``srhv_j``, ``srhv_k``); ``srhv_k`` on global-route parasitics
+     - -158.7
+     - -8,934.6
+     - -143.0
+     - 9 after 20 passes (``srhv_i`` 19,944, ``srhv_j`` 12,783)
+     - not routed
+     - 97,373

@@ -60,14 +60,16 @@ clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
   -sink_clustering_enable \
-  -sink_clustering_max_diameter 60 \
   -repair_clock_nets \
   -apply_ndr none
 
-# Clusters at most 60 um across, and no clock wire over 100 um. The top's
-# registers lie far apart outside the fences, and the west column's select
-# registers shared a leaf with sinks 100 um east: its buffer stood 140 um from
-# them, and sign-off read 251 ps of clock slew there at TT (at most 60).
+# No clock wire over 100 um. The top's registers lie far apart outside the
+# fences, and the west column's select registers shared a leaf with sinks
+# 100 um east: its buffer stood 140 um from them, and sign-off read 251 ps of
+# clock slew there at TT (at most 60). Clusters of at most 60 um across
+# instead (run srhv_i) changed the whole tree, left the ingress registers
+# 10 ps late with no earlier net near their gate, and cost 400 more hold
+# buffers at the west end, where global routing then overflowed by 18,000.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 100
@@ -276,10 +278,21 @@ proc ungated_clock_nets {} {
 }
 
 # An earlier clock for a handle: the ungated clock net with a pin within 30 um
-# of it whose driver's arrival is the latest at or before the target. Moving
-# up the handle's own branch instead left it, for the ingress gate, on a wire
-# of 200 um, whose delay does not shrink at FF as the cells' does.
+# of it whose driver's arrival is the latest at or before the target, or
+# within 80 um when none is that near. Moving up the handle's own branch
+# instead left it, for the ingress gate, on a wire of 200 um, whose delay does
+# not shrink at FF as the cells' does. In runs srhv_i and srhv_j no net within
+# 30 um was early enough, the ingress gate stayed 5 ps after the mean at FF in
+# place of 22 ps before it, and hold took 400 more buffers at the west end.
 proc earlier_net {handle target corner} {
+  foreach reach {30.0 80.0} {
+    set best [earlier_net_within $handle $target $corner $reach]
+    if {$best ne "NULL"} break
+  }
+  return $best
+}
+
+proc earlier_net_within {handle target corner reach} {
   lassign [[$handle getInst] getLocation] hx hy
   set best NULL
   set best_arrival -1e9
@@ -288,7 +301,7 @@ proc earlier_net {handle target corner} {
     set near 0
     foreach iterm [$net getITerms] {
       lassign [[$iterm getInst] getLocation] x y
-      if {[um [expr {abs($x - $hx) + abs($y - $hy)}]] <= 30.0} {
+      if {[um [expr {abs($x - $hx) + abs($y - $hy)}]] <= $reach} {
         set near 1
         break
       }
@@ -389,19 +402,21 @@ proc port_groups {pattern direction} {
 }
 
 #
-# The offsets are set at SS, where they are largest. Set at FF (inputs 22 ps
-# early, outputs 18 ps late), they doubled at SS: sign-off read the window
-# registers 42 ps early and the result registers up to 86 ps late there
-# (the routed tree added the rest), 1,308 of 2,221 over. At SS the inputs now
-# go 25 ps early and the outputs 5 ps early, which routing moved later.
+# Offsets set at FF double at SS. The result registers, aimed 18 ps late at
+# FF, came to 37 ps late at SS placed and up to 86 ps routed (sign-off, at
+# most 50), so they are now aimed 5 ps early at SS, where routing moved them
+# later. The inputs stay 22 ps early at FF (42 ps at SS placed): aimed 25 ps
+# early at SS instead (run srhv_i), their gate found no earlier net and
+# stayed 10 ps late, and hold took 400 more buffers at the west end.
 for {set pass 0} {$pass < 2} {incr pass} {
-  set mean [mean_clock_arrival clk slow]
-  puts [format "port registers: mean %.1f ps at slow, %.1f ps at fast" $mean [mean_clock_arrival clk fast]]
+  set mean_fast [mean_clock_arrival clk fast]
+  set mean_slow [mean_clock_arrival clk slow]
+  puts [format "port registers: mean %.1f ps at fast, %.1f ps at slow" $mean_fast $mean_slow]
   dict for {handle pins} [port_groups hdr_* in] {
-    align_group "[[$handle getInst] getName] (in)" $handle $pins [expr {$mean - 25.0}] 6.0 slow
+    align_group "[[$handle getInst] getName] (in)" $handle $pins [expr {$mean_fast - 22.0}] 6.0 fast
   }
   dict for {handle pins} [port_groups res_* out] {
-    align_group "[[$handle getInst] getName] (out)" $handle $pins [expr {$mean - 5.0}] 6.0 slow
+    align_group "[[$handle getInst] getName] (out)" $handle $pins [expr {$mean_slow - 5.0}] 6.0 slow
   }
 }
 detailed_placement

@@ -27,14 +27,15 @@ estimate_parasitics -placement
 # spine repeater gets one every 300 um at most. A spine repeater's own net, one
 # column of trunk and both stubs, is about 230 um long and is left whole.
 #
-# The fanout trees get at most 32 loads a net and a fifth of the slew and
-# capacitance limits in hand. On placement parasitics a select-tree net of
-# 97 AND-OR gates in 40 x 13 um read 178 ps of slew; on global-route
-# parasitics, among the detours of the spine, it read 522 ps, and 1,043 such
-# pins missed the 320 ps limit after routing.
+# The fanout trees get at most 32 loads a net. On placement parasitics a
+# select-tree net of 97 AND-OR gates in 40 x 13 um read 178 ps of slew; on
+# global-route parasitics, among the detours of the spine, it read 522 ps, and
+# 1,043 such pins missed the 320 ps limit after routing. A 20% slew and
+# capacitance margin as well (run srhv_i) added 3,300 buffers and did not
+# touch those nets.
 buffer_ports
 set_max_fanout 32 [current_design]
-repair_design -max_wire_length 300 -slew_margin 20 -cap_margin 20
+repair_design -max_wire_length 300
 
 # Long-wire repeaters in the channels
 # repair_design puts repeaters on the Steiner tree, which does not see the
