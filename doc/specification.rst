@@ -201,7 +201,9 @@ chain at the top, so ``CHAINS`` = 4 x ``LANES`` + 5. Lane ``k`` uses ``scan_in``
 ``scan_out`` bits 4k to 4k + 3, the top's core chains the next four bits and the APB chain
 the last one. In ``test_mode`` the reset synchronizers are bypassed, and ``scan_en`` enables
 every clock gate through its test enable. The chains are stitched by location after
-placement, and a scan shift simulation of the final netlist flushes every chain.
+placement, and a scan shift simulation of the final netlist flushes every chain. Each of
+the top's chains ends on a register that reset sets and that the free clock drives, so
+that no ``scan_out`` bit is unknown after reset.
 
 Each lane's BIST runs March C- over its three macros when software starts it, as the
 Interface specification describes. The BIST is destructive and ends with every row zero.
@@ -288,7 +290,9 @@ Rows are dealt in the order of each bit's source (its header port and ingress re
 so that the bits leave the west end without crossing one another.
 
 The ingress register sits in a fence 16 um wide at the west end of the spine, and the
-egress register with the drop counters in another, 32 um wide, at the east end. The drop
+egress register with the drop counters in another, 32 um wide, at the east end. The egress
+fence leaves 12 um free along both edges of the spine, where the last column's AND-OR
+gates sit beside the result pins of lanes 6 and 7. The drop
 counters count the verdicts that leave the egress register, so they share its fence. Flat
 synthesis gives the gates between registers no module name, so a gate joins a fence when
 all of its loads lie in it, and so on back through its fan-in. The counters' adders, left
@@ -380,11 +384,14 @@ register arrival, by stages ahead of the register tree's root or ahead of a lane
 The port budgets count from the mean arrival, and the 5% derates leave about a tenth of
 the latency between one register's early arrival and another's late one. At FF that is
 more than the header's 20 ps minimum input delay, and the same holds for ``res_*`` with
-a minimum output delay of 0. So the ingress registers are clocked 22 ps before the mean
-at FF and the result registers 18 ps after it. The offsets nearly double at SS (43 and
-38 ps), inside sign-off's bar for port registers of 5% of the period. A group of port
-registers behind one clock gate moves to a nearby, earlier net of the tree, or gets
-stages beside its clock pin.
+a minimum output delay of 0. So the ingress registers are aimed 22 ps before the mean at
+FF, and the result registers 5 ps before it at SS, where offsets are largest and routing
+moves them later. Sign-off's bar for port registers is 5% of the period at every corner.
+A group of port registers behind one clock gate moves to an earlier net of the tree with
+a pin within 30 um, or 80 um when none is that near, or gets stages beside its clock pin.
+Since the ingress group holds a third of the top's registers, moving it moves the mean
+too, and it lands nearer the mean than aimed. No clock wire is longer than 100 um after
+the tree, and no signal net in the top has more than 32 loads.
 
 Sizing
 ------
