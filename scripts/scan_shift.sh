@@ -5,9 +5,11 @@ cd "$(dirname "$0")/.."
 
 level=${1:?usage: scan_shift.sh lane|top}
 lane_odb=${LANE_ODB:-build/srhv_lane/final.odb}
-lane_chains=${LANE_CHAINS:-build/srhv_lane/scan_chains.txt}
 top_odb=${TOP_ODB:-build/srhv/6_final.odb}
-top_chains=${TOP_CHAINS:-build/srhv/scan_chains.txt}
+# The chain lists come from the build that wrote each database, so that a
+# database from another build folder is checked against its own chains.
+lane_chains=${LANE_CHAINS:-$(dirname "$lane_odb")/scan_chains.txt}
+top_chains=${TOP_CHAINS:-$(dirname "$top_odb")/scan_chains.txt}
 out=${CHECKS_DIR:-build/checks}/scan_$level
 compare=${SCAN_COMPARE:-256}
 
