@@ -128,10 +128,10 @@ hold, with ideal clocks before the tree. Area is the placed cell area with macro
      - 2,031 router violations, 131 sign-off markers
      - see record
    * - `srhv_top_grt <srhv_top_grt.rst>`_
-     - top placed, clock tree and global route again with the sign-off run's fixes (``build/srhv_i``, ``srhv_j``, ``srhv_k``); ``srhv_k`` on global-route parasitics
-     - -158.7
-     - -8,934.6
-     - -143.0
+     - top placed, clock tree and routed again with the sign-off run's fixes (``build/srhv_i``, ``srhv_j``, ``srhv_k``); ``srhv_k`` routed with six detailed-route passes, extracted, flat timing before the ECO (the ECO stage did not end)
+     - -130.4
+     - -6,225.0
+     - -101.5 (-191.9 at SS)
      - 9 after 20 passes (``srhv_i`` 19,944, ``srhv_j`` 12,783)
-     - not routed
+     - 1,285 router violations
      - 97,373

@@ -1,5 +1,5 @@
-Top global route after the first whole sign-off run
-====================================================
+Top placed and routed again after the first whole sign-off run
+==============================================================
 
 Runs ``srhv_i``, ``srhv_j`` and ``srhv_k`` (``build/srhv_i``, ``build/srhv_j``,
 ``build/srhv_k``) take the top's synthesis of run ``srhv_clock`` through the floorplan,
@@ -102,3 +102,103 @@ both on extracted parasitics.
 
 The ingress gate still lies about 4 ps before the mean at FF, not 22: moving the ingress
 group, a third of the top's registers, moves the mean with it.
+
+Detailed route of ``srhv_k``
+----------------------------
+
+``make top-route`` with seven threads took 50 min. Six search-and-repair passes left 1,285
+violations, against 2,031 in run ``srhv_top_route``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - ``srhv_top_route``
+     - 40,522
+     - 14,015
+     - 9,156
+     - 3,389
+     - 2,468
+     - 2,198
+     - 2,031
+   * - ``srhv_k``
+     - 30,495
+     - 10,446
+     - 8,758
+     - 2,474
+     - 1,563
+     - 1,320
+     - 1,285
+
+The east end, where 1,933 lay before, keeps 3. The rest lie at the west end beside the
+ingress fence (606 at x 0 to 50 um, y 100 to 125 um; 419 at y 175 to 200 um) and 218 at
+x 450 to 500 um, y 150 to 175 um. Kinds: 544 end-of-line keep-out, 388 shorts, 136 metal
+spacing, 120 end-of-line spacing, 79 cut spacing, 18 cut shorts. The picture
+(``runs/srhv_route_k.png``, drawn by ``flow/lane/picture.tcl`` from
+``build/srhv_k/5_2_route.odb``) shows the egress fence (grey) at the east end with the free
+rows along both spine edges.
+
+.. image:: srhv_route_k.png
+   :alt: routed top of run srhv_k before the ECO stage
+
+The project's checks on the routed netlist
+------------------------------------------
+
+Run on ``build/srhv_k/5_2_route.odb`` with the signed-off lane
+(``make xcheck scan-shift bist-netlist flat-timing check-targets
+CHECK_TOP_ODB=build/srhv_k/5_2_route.odb CHECKS_DIR=build/checks_k``):
+
+- ``xcheck``: PASS on the RTL and on the netlists; no ``scan_out`` bit is unknown after
+  reset (``scan_out[34]`` was, in run ``srhv_top_route``).
+- ``scan-shift``: PASS, 37 chains at the top and 4 in the lane. Its first run read the chain
+  list of ``build/srhv`` (another build) and reported 3 chains wrong; the script now takes
+  the list from the database's own folder.
+- ``bist-netlist``: PASS, good macros pass and a stuck bit fails lane 5 only.
+- ``flat-timing``: FAIL. Setup -130.4 ps at SS in func (``u_sync.cmd_select[1]`` to the
+  counters' clock gates), hold -191.9 ps at SS and -101.5 ps at FF, between the counters'
+  gated clock trees in the egress fence (``u_counters.g_counter[7].count[30]`` to
+  ``u_counters.g_counter[17].count[3]``); shift -117.6 ps at SS on ``apb_presetn`` to
+  ``u_sync.apb_count``, hold -17.2 ps at FF in shift::
+
+     FAIL flat timing func ss: setup WNS -130.414 TNS -6225.005, hold WNS -191.941 TNS -50150.891 ps
+     FAIL flat timing func ff: setup WNS 146.724 TNS 0.000, hold WNS -101.533 TNS -40448.457 ps
+     FAIL flat timing shift ss: setup WNS -117.588 TNS -2820.704, hold WNS 30.910 TNS 0.000 ps
+     FAIL flat timing shift ff: setup WNS 193.200 TNS 0.000, hold WNS -17.153 TNS -38.339 ps
+
+- ``check-targets``: channels 11.664 um, SLVT 8.9% in all (22.8% of the top's own cells),
+  layers within M1 to M6 and M1 to M7, lane utilization 52.83% pass. Nine top nets still
+  cross a lane on M3 (40 on M6 before). Port-register clock arrival fails: routed, the
+  ingress registers come up to 58 ps before the mean at SS and the result registers 46 ps
+  after it on average and up to 80 ps; lane 5's registers that the top launches reach 166 ps
+  before the mean. Aimed on placement parasitics, the offsets do not hold once the clock
+  nets are routed::
+
+     FAIL clock arrival at the spine registers at ss: 452.6 to 698.7 ps against the top's mean of 618.6 ps,
+          worst 166.0 ps off (g_lane[5].u_lane/top_launch), at most 50.0 ps
+
+The ECO stage
+-------------
+
+``make top-gds`` with fourteen threads ran the extraction and the ECO stage. Routed and
+extracted, ``srhv_k`` read::
+
+   ECO: routed top has setup -149.1 ps, hold -191.9 ps, 896 slew and 0 capacitance misses
+
+``repair_clock_nets`` added 15 buffers on 12 nets, ``repair_design`` 492 buffers on 493
+nets, and setup repair ended at -79.7 ps with 9 endpoints left; hold repair found 1,352
+endpoints. ``global_route -end_incremental`` then ran on one thread for over an hour
+without ending, and the stage was stopped before its detailed route (see below), so run
+``srhv_k`` has no final database or GDS.
+
+The ECO of the earlier database (``build/srhv_g``, scripts of commit 6058014) was also run
+with eight threads while ``srhv_k`` routed: its repair brought setup from -310.0 to
+-64.6 ps and hold from -27.9 to +5.0 ps (819 slew buffers, 550 hold buffers), and its
+detailed route went from 55,203 violations at pass 0 to 13,246 at pass 1. It was stopped
+there to give ``srhv_k`` the cores.
