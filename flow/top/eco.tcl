@@ -38,7 +38,25 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-global_route -start_incremental
+
+# Clock gates
+# An ICGx1 drives its gated tree's root buffer, and where the detailed router
+# took that short net round a crowded spot it came out long: counter 17's
+# gate, 12 um from its root buffer, got 138 um of wire, a 418 ps slew at SS
+# and a tree 300 ps later than its neighbours', which cost 192 ps of hold on
+# the scan links between them. A gate whose output slew is over the clock
+# limit (60 ps) gets the ICGx4, and its nets are routed again below.
+set resized_gates 0
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICGx1_*"] {
+  set slew [get_property [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"] slew_max]
+  if {$slew > 60.0} {
+    set inst [sta::sta_to_db_inst $cell]
+    $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+    puts [format "ECO: %s at %.1f ps of clock slew, now ICGx4" [get_full_name $cell] $slew]
+    incr resized_gates
+  }
+}
+puts "ECO: $resized_gates clock gates resized"
 
 # Long clock wires
 # The tree builder judged its leaf wires with M5's resistance, and routed they
@@ -66,25 +84,27 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets on a new, resized or moved cell lose their wires and are routed again.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
+# The whole top is routed again. The incremental router takes every net
+# through the few overflowed edges into its maze passes, and on this die it
+# had not ended after an hour on one thread; a fresh global route with the
+# route stage's settings takes a quarter of an hour.
+set destroyed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
 }
-puts "ECO: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+puts "ECO: wires of $destroyed nets removed, the top is routed again"
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.20
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.10
+pin_access
+global_route -congestion_iterations 20 -allow_congestion \
+  -congestion_report_file $reports/5_3_eco_congestion.rpt -verbose
 
 detailed_route \
   -output_drc $reports/5_3_eco_drc.rpt \
