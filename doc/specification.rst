@@ -290,14 +290,14 @@ Rows are dealt in the order of each bit's source (its header port and ingress re
 so that the bits leave the west end without crossing one another.
 
 The ingress register sits in a fence 16 um wide at the west end of the spine, and the
-egress register with the drop counters in another, 32 um wide, at the east end. The egress
-fence leaves 12 um free along both edges of the spine, where the last column's AND-OR
-gates sit beside the result pins of lanes 6 and 7. The drop
+egress register with the drop counters in another, 32 um wide, at the east end. Both
+fences leave 12 um free along both edges of the spine, where the first and last columns'
+AND-OR gates sit beside the pins of lanes 0 and 1 and of lanes 6 and 7. The drop
 counters count the verdicts that leave the egress register, so they share its fence. Flat
 synthesis gives the gates between registers no module name, so a gate joins a fence when
 all of its loads lie in it, and so on back through its fan-in. The counters' adders, left
 out, lined the fence's edge and overflowed every layer there. A strip stays free between
-each fence and the die edge for the port buffers, 3 um at the west and 6 um at the east.
+each fence and the die edge for the port buffers, 6 um wide at each end.
 Hold buffers within 20 um of a fence whose loads all lie in it join the fence before each
 legalisation. Long-wire repeaters never stay in a channel beside another column, because
 the top has no horizontal track over a lane.

@@ -90,10 +90,16 @@ source $::env(TOP_PLATFORM_DIR)/openRoad/make_tracks.tcl
 # it into the port-buffer strip, where 1,933 of the 2,031 violations that
 # detailed routing left lay (x above 500 um, y 75 to 125 um). The rows by the
 # spine's edges now take those gates next to the lanes' pins.
+#
+# The ingress fence now has the same strip and margins. From x = 3 um and 1 um
+# off the spine's edges, it left its 3 um strip 95% full (the header buffers,
+# their hold buffers, spine repeaters and the first column's AND-OR gates for
+# the pins of lanes 0 and 1), and 1,061 of the 1,285 violations that detailed
+# routing left in run srhv_k lay in the west 10 um.
 set dbu [$block getDbUnitsPerMicron]
 set spine_low [expr {$inset + $lane_height}]
 set fences [list \
-  ingress 3.0 16.0 1.0 {u_ingress.lane_data* u_ingress.lane_meta* u_ingress.u_window_gate*} \
+  ingress 6.0 16.0 12.0 {u_ingress.lane_data* u_ingress.lane_meta* u_ingress.u_window_gate*} \
   egress [expr {$die_width - 6.0 - 32.0}] 32.0 12.0 {u_return.res_result* u_return.res_valid* u_return.u_egress_gate* u_counters.*}]
 foreach {name left fence_width margin patterns} $fences {
   set margin [expr {ceil($margin / $row) * $row}]
