@@ -135,3 +135,11 @@ hold, with ideal clocks before the tree. Area is the placed cell area with macro
      - 9 after 20 passes (``srhv_i`` 19,944, ``srhv_j`` 12,783)
      - 1,285 router violations
      - 97,373
+   * - `srhv_top_eco <srhv_top_eco.rst>`_
+     - ECO of ``srhv_k`` with the whole top routed again, final database and GDS, second whole sign-off run (``build/srhv_k_full``)
+     - -593.2
+     - -236.8 ns (sign-off, func SS)
+     - -26.1
+     - 130 after 20 passes
+     - 2,109 router violations
+     - 97,837

@@ -5,8 +5,6 @@ load_top
 set_propagated_clock [all_clocks]
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-# Hold cells are free, as in the clock tree stage
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ASAP7 has one set of extraction rules, so both corners read one SPEF.
@@ -65,6 +63,11 @@ puts "ECO: $resized_gates clock gates resized"
 repair_clock_nets -max_wire_length 80
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
+# Hold cells are freed for hold repair alone. Free for repair_design too, they
+# became its long-wire repeaters: in run srhv_k_full three HB1xp67 in a row
+# carried the return chain's bit 27 at 250 to 510 ps of slew, and setup came
+# to -593.2 ps once the top was routed again.
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 40
 
 # Cells that kept their master are locked while the new and resized ones are

@@ -1,0 +1,127 @@
+Top ECO, final database and GDS, second whole sign-off run
+===========================================================
+
+Run ``srhv_k_full`` (``build/srhv_k_full``) takes the routed and extracted top of run
+``srhv_k`` (see the record of run ``srhv_top_grt``) through the ECO, final and GDS stages
+of ``make top-gds`` with the scripts of commit 7974a73, with seven threads. The routed
+database and its parasitics are those of ``srhv_k``, hard-linked; every later file is the
+run's own. ``build/srhv`` points to it, and sign-off and the project's checks read it.
+
+The ECO stage
+-------------
+
+Commit 8d438b5's ECO stage repaired on the extracted parasitics and then called
+``global_route -end_incremental``, which had not ended after an hour on one thread. The
+same stage with ``-congestion_iterations 3`` was run once more on ``srhv_k`` beside
+``srhv_k_full``: 50 minutes in, a stack trace still showed it in the maze passes of
+``endIncremental``, and it was stopped. Without incremental routing, repair took under ten
+minutes, so the stage now routes the whole top again after repair, with the route stage's
+layer adjustments and 20 congestion passes, then six detailed-route passes.
+
+From the stage's log::
+
+   ECO: routed top has setup -149.1 ps, hold -191.9 ps, 896 slew and 0 capacitance misses
+   ECO: u_counters.g_counter[17].u_gate.u_icg at 417.6 ps of clock slew, now ICGx4
+   ECO: 11 clock gates resized
+   [INFO RSZ-0048] Inserted 15 buffers in 12 nets.
+   [INFO RSZ-0038] Inserted 492 buffers in 493 nets.
+   [INFO RSZ-0051] Resized 249 instances: 77 up, 1 up match, 0 down, 171 VT
+   [INFO RSZ-0046] Found 1298 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 4169 hold buffers.
+   ECO: wires of 34769 nets removed, the top is routed again
+   Total          9990540       4084522           40.88%             5 /  0 / 130
+   [INFO DRT-0267] cpu time = 05:18:43, elapsed time = 00:57:50, memory = 13795.03 (MB), peak = 14948.75 (MB)
+   ECO route: 2109 violations left
+
+Counter 17's clock gate (ICGx1) drove its gated tree's root buffer, 12 um away, over
+137.6 um of wire that the detailed router had taken round a crowded spot; its tree came
+300 ps after its neighbours' and the scan links between them missed hold by 191.9 ps.
+Eleven gates over 60 ps of output slew became ICGx4, and hold repair then started at
+-112.8 ps in place of -191.9 ps.
+
+Setup repair ended at -60.6 ps (7 endpoints, the ingress valid registers). Detailed
+routing went 11,738, 10,319, 4,021, 2,829 and 2,109 violations after passes 1 to 6
+(``srhv_k``: 10,446 to 1,285). Of the 2,109, 843 lie in the west 10 um and 1,221 at
+x = 470 to 480 um, y = 140 to 190 um, at the egress fence's west edge, where the hold
+buffers of the result register gathered (``srhv_k``: 221 there).
+
+Final timing
+------------
+
+The final stage extracts the routed top and reports at the flow's two corners::
+
+   worst slack max -593.2
+   worst slack min -26.1
+   tns max -237976.0
+   tns min -836.0
+
+The worst setup path is the return chain from the west column's select register to
+``u_return.res_result[27]``: it runs through three ``HB1xp67`` cells that ``repair_design``
+had inserted as long-wire repeaters (``u_return.g_column[1].u_column/wire6143`` and
+others) at 250 to 510 ps of slew. The ECO had freed the hold cells for every repair, and
+``repair_design`` took them for 383 of its repeaters; new nets had no parasitics during
+repair (EST-0027), so their delay showed only once the top was routed again. The stage
+now frees the hold cells for hold repair alone (``flow/top/eco.tcl``, after commit
+7974a73; not yet run on this database).
+
+Layout picture: ``runs/srhv_final.png`` (the final database, written by
+``flow/lane/picture.tcl``).
+
+Sign-off
+--------
+
+``signoff run signoff/srhv.toml -j 8`` on ``build/srhv`` (pointing to
+``build/srhv_k_full``), with the pending list of commit 7974a73, took 89 minutes. Its
+verdict and failing items, shortened::
+
+   OPEN  lvs          6 of 7 items passed, 2421 s
+         fail shorts: 207 shorts: VDD to _01009_ to _01118_ to _01147_, VSS to _00721_ to _00855_ to _01390_, hdr_data[775] to hdr_meta[42], ...
+   OPEN  electrical   1 of 19 items passed, 2913 s
+         fail slew/func/SS: 871 pins over; worst output1756/A 0.7356 ns (at most 0.32), ...
+         fail capacitance/func/SS: 36 pins over; worst wire6249/Y 36.89 fF (at most 23.04), ...
+   OPEN  slack        27 of 45 items passed, 2914 s
+         fail setup/func/SS: -0.59321 ns (at least 0), u_return.g_column[0].u_column/select[1]$_SDFF_PN0_/QN to u_return.res_result[27]$_DFF_P_/D; 1384 of 16475 endpoints miss, by 236.8 ns in all
+         fail output_setup/func/SS: -0.17077 ns (at least 0), u_return.res_result[570]$_DFF_P_/QN to res_data[570]; 10 of 1192 endpoints miss
+         fail hold/func/SS: -0.011755 ns (at least 0), u_sync.u_core_reset_sync.u_stage2/QN to u_sync.cmd_row[55]$_DFF_P_/SI; 5 of 16286 endpoints miss
+         fail hold/func/FF: -0.026117 ns (at least 0), u_ingress.lane_valid[2]$_SDFF_PN0_/QN to g_lane[2].u_lane/in_valid; 132 of 16286 endpoints miss
+         fail setup/shift/SS: -0.055213 ns (at least 0), apb_presetn to u_sync.apb_count[4]$_SDFF_PN0_/D; 27 of 16473 endpoints miss
+   PASS  ir           2 of 2 items passed, 3835 s
+   OPEN  drc          3 of 13 items passed, 4619 s
+         fail rule/M4.S.2: 116 of 'Min. horizontal spacing between M4 : 40nm' at (476.35, 166.91) in srhv, ...
+   OPEN  clocks       15 of 24 items passed, 4728 s
+         fail port_skew/func/SS/clk: 0.11226 ns (at most 0.05), u_ingress.lane_valid[2]$_SDFF_PN0_/CLK at 0.4897, mean 0.602; 11 of 2222 port registers over
+         fail slew/func/TT: 88.805 ps (at most 60), u_return.g_column[2].u_column/select[0]$_SDFF_PN0_/CLK; 19 of 3301 pins over
+   OPEN  routing      4 of 36 items passed, 5351 s
+   FAIL  levels       1 of 2 items passed, 0 s
+         fail pending/*: nothing fails under the pending row srhv:levels: remove the row
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL srhv (not signed off): 22 passed; failed: levels; open: routing, drc, lvs, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+The levels check itself passed (the lane signed off); its pending row was removed, and
+each other row was brought to this run's figures. IR drop read 1.5914% on VSS and 1.5719%
+on VDD (at most 1.76), 159.5 mW on the workload at TT; the map is ``runs/srhv_ir.png``.
+
+Project checks
+--------------
+
+``make -k xcheck scan-shift bist-netlist flat-timing check-targets CHECKS_DIR=build/checks_kfull``
+on the final databases of the lane and of this run::
+
+   xcheck netlist: PASS
+   scan_shift lane: PASS
+   SCAN PASS: 37 chains
+   bist_netlist good: PASS: BIST_FAIL 00000000, stuck macros 0
+   bist_netlist stuck: PASS: BIST_FAIL 00000020, stuck macros 1
+   FAIL flat timing func ss: setup WNS -593.208 TNS -238495.484, hold WNS -24.156 TNS -78.710 ps, 0 loaded nets without parasitics (extracted)
+   FAIL flat timing shift ss: setup WNS -55.213 TNS -391.612, hold WNS -24.156 TNS -33.506 ps, 0 loaded nets without parasitics (extracted)
+   FAIL flat timing func ff: setup WNS -24.343 TNS -48.218, hold WNS -42.133 TNS -2900.200 ps, 0 loaded nets without parasitics (extracted)
+   FAIL flat timing shift ff: setup WNS 222.966 TNS 0.000, hold WNS -42.133 TNS -232.885 ps, 0 loaded nets without parasitics (extracted)
+   PASS widest of 6 channels between lanes 11.664 um (at most 12 um)
+   PASS SLVT share total with 8 lanes 8.7% (16281 of 186686 cells, at most 32%)
+   FAIL clock arrival at the spine registers at ss: 449.3 to 691.0 ps against the top's mean of 602.0 ps, worst 152.7 ps off (g_lane[5].u_lane/top_launch), at most 50.0 ps
+   FAIL clock arrival at the spine registers at ff: 270.2 to 425.2 ps against the top's mean of 363.8 ps, worst 93.6 ps off (g_lane[5].u_lane/top_launch), at most 50.0 ps
+   FAIL top signal routing over the lanes on M7 only (7 nets on other layers over a lane: net7 on M3, net39 on M3, net1153 on M3)
+   PASS lane utilization at the floorplan 52.83% (53% +-0.5)
+
+The four-state check now passes on the final database: each top chain ends on a reset
+register (it failed on the database of run ``srhv_top_route``).

@@ -7,22 +7,23 @@ follows a local End SID to a second lookup, checks the inner IPv4 or IPv6 header
 decapsulation, and returns the window with a 32-bit verdict 13 cycles later. It is built in
 ASAP7 at 1.0 GHz as eight hardened lanes of three SRAM macros each under one top level.
 
-![Routed top of run srhv_k before the ECO stage: eight lanes (blue) on both sides of the spine, the egress fence in grey at the east end](runs/srhv_route_k.png)
+![Final top of run srhv_k_full after its ECO stage: eight lanes (blue) on both sides of the spine, the egress fence in grey at the east end](runs/srhv_final.png)
 
 **Status: not signed off.** The lane partition has a whole sign-off run with SIGNOFF PASS,
 run again on commit 6398bbf after the change to the top's return multiplexer (run
-`srhv_lane_signoff`, 28 passed). The top has had one whole sign-off run, on the routed
-database of run `srhv_top_route` before its ECO stage (scripts of commit 6058014, final and
-GDS stages run on the detailed-route database). That run fails, and each failure stands in
-`signoff/pending` with its figure and cause. The fixes it called for were built in runs
-`srhv_i` to `srhv_k` with the scripts of commit 480b8d3: run `srhv_k` routes with an
-overflow of 9 after global route (3,119 before) and 1,285 detailed-route violations
-(2,031 before), and its routed netlist passes the project's four-state, scan shift and BIST
-checks, but its ECO stage did not end (incremental global route, over an hour on one
-thread), so the current flow has not yet produced a final database or GDS of the top and
-the block as a whole is not signed off. The lane's figures below come from commit 6398bbf,
-the top's from the runs that the table names. The RTL was frozen at 93d7ee2, and one
-change has been made since, with its reason in the specification (section RTL freeze).
+`srhv_lane_signoff`, 28 passed). The top now comes from the flow to a final database and
+GDS: run `srhv_k_full` (record `srhv_top_eco`) took the routed top of run `srhv_k` through
+the ECO, final and GDS stages with the scripts of commit 7974a73, and its whole sign-off
+run reads SIGNOFF FAIL: 22 checks pass (among them function, equivalence, crossings, grid,
+power and IR drop), and lvs (207 shorts), drc, routing (2,109 router violations left),
+slack (setup -593.2 ps, hold -26.1 ps), clocks, electrical and record fail, each with its
+figure in `signoff/pending`; levels failed only because its pending row had nothing left
+to cover, and the row is gone. Two fixes came after that database and are not in it: the
+ingress fence's floorplan (commit 143a32a; run `srhv_l` then routed with 44 violations in
+place of 1,285) and the ECO stage's hold cells, freed for hold repair alone (the cause of
+the -593.2 ps). The lane's figures below come from commit 6398bbf, the top's from the runs
+that the table names. The RTL was frozen at 93d7ee2, and one change has been made since,
+with its reason in the specification (section RTL freeze).
 
 ## Targets
 
@@ -34,20 +35,20 @@ change has been made since, with its reason in the specification (section RTL fr
 | placed cells | about 210,000 | about 168,000 projected (not met, see below) | runs `srhv_lane_place`, `srhv_spine` |
 | lane setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +16.6 ps, routed and extracted, every mode | lane sign-off, run `srhv_lane_signoff` |
 | lane hold at FF | 8 ps uncertainty | +8.0 ps | lane sign-off, run `srhv_lane_signoff` |
-| top setup at SS | as above | -130.4 ps routed and extracted, flat with the lanes, before the ECO (not met); sign-off read -310.0 ps on the earlier database | run `srhv_k` (`srhv_top_grt`); run `srhv_top_route` |
-| top hold at FF | 8 ps uncertainty | -101.5 ps routed and extracted, flat, before the ECO (not met); -191.9 ps at SS; sign-off read -27.9 ps on the earlier database | run `srhv_k`; run `srhv_top_route` |
+| top setup at SS | as above | -593.2 ps, sign-off on the final database (not met; the return chain through the ECO's HB1xp67 repeaters), 1,384 of 16,475 endpoints; flat with the lanes the same | run `srhv_k_full` (`srhv_top_eco`) |
+| top hold at FF | 8 ps uncertainty | -26.1 ps, sign-off, 132 endpoints (not met); flat with the lanes -42.1 ps at FF and -24.2 ps at SS | run `srhv_k_full` |
 | header input delay | 400 ps | in the SDC, sign-off `sdc` check passes | early sign-off |
 | result output delay | 450 ps | in the SDC, sign-off `sdc` check passes | early sign-off |
 | APB | 100 MHz, asynchronous, 5 ns each way | crossings bounded at 1.0 ns, sign-off `crossings` passes on the placed top | run `srhv_place` |
 | modes | func, shift, capture | an SDC for each at each level | `constraints/` |
-| full scan | every flop but synchronizer first stages | 4 chains a lane, 4 core and 1 APB chain at the top, each top chain ending on a reset register; every chain shifts on the routed netlists | runs `srhv_top_route`, `srhv_k` |
+| full scan | every flop but synchronizer first stages | 4 chains a lane, 4 core and 1 APB chain at the top, each top chain ending on a reset register; every chain shifts on the final netlists | run `srhv_k_full` |
 | lane utilization | 53% at the floorplan | 52.83% | run `srhv_lane_place` |
 | channels between lanes | at most 12 um | 11.664 um | run `srhv_checks_placed` |
-| layers | lanes M1 to M6, top M1 to M7, M8 and M9 power only | lane on M1 to M6 and top on M1 to M7, but 9 top nets cross a lane on M3 (not met; 40 on M6 before) | run `srhv_k` |
-| SLVT share | at most 32% of cells | 8.9% (lane 6.7%, top 22.8%) | run `srhv_k` |
+| layers | lanes M1 to M6, top M1 to M7, M8 and M9 power only | lane on M1 to M6 and top on M1 to M7, but 7 top nets cross a lane on M3 (not met) | run `srhv_k_full` |
+| SLVT share | at most 32% of cells | 8.7% (lane 6.7%, top 19.5%) | run `srhv_k_full` |
 | bumps | 50 um pitch, VDD and VSS checkerboard on M9 | built by the top's grid stage, 1,625 feed points | `signoff/srhv_bumps.toml` |
 | IR drop, lane | 0.8% of the 3% at 1.25 times peak power, so 0.64% at the workload's power | 0.21% (1.46 mV at 17.7 mW, each macro at 2.5 mW) | lane sign-off, map `runs/srhv_lane_ir.png` |
-| IR drop, top | 2.2% of the 3%, so 1.76% at the workload's power | 1.57% (11.0 mV at TT), sign-off `ir` passes | run `srhv_top_route`, map `runs/srhv_ir.png` |
+| IR drop, top | 2.2% of the 3%, so 1.76% at the workload's power | 1.59% on VSS, 1.57% on VDD (11.1 and 11.0 mV at TT), sign-off `ir` passes | run `srhv_k_full`, map `runs/srhv_ir.png` |
 
 ## Open items
 
@@ -59,28 +60,29 @@ extracted and signed off.
 
 Open:
 
-- The top has no final database or GDS from the current flow. Run `srhv_k` (scripts of
-  commit 480b8d3) reached detailed routing with 1,285 violations left after six passes,
-  606 and 419 of them at the west end beside the ingress fence; its ECO stage repaired
-  setup to -79.7 ps and found 1,352 hold endpoints, then stayed over an hour on one
-  thread in `global_route -end_incremental` and was stopped (row `top-eco`).
-- The top's only whole sign-off run (run `srhv_top_route`, the earlier database) fails lvs
-  (37 shorts, one VDD to VSS), drc (131 markers), routing, slack (setup -310.0 ps, hold
-  -27.9 ps), electrical (1,043 slew misses on the select trees), clocks (port skew 85.8 ps,
-  clock slew 251.5 ps at TT), levels and record; the fixes for these are in the flow and
-  have been judged up to detailed routing and the project's checks, not by sign-off.
-- Flat timing of run `srhv_k` before the ECO: setup -130.4 ps at SS (`u_sync.cmd_select`
-  to the counters' clock gates), hold -191.9 ps at SS and -101.5 ps at FF between the
-  counters' gated clock trees in the egress fence, shift setup -117.6 ps on `apb_presetn`.
+- Closed since the last record: the top is built by `make top-gds` to a final database and
+  GDS (run `srhv_k_full`, scripts of commit 7974a73), and has had its second whole
+  sign-off run on that database; the four-state check now passes on the final database.
+- The top's whole sign-off run fails lvs (207 shorts, some of them VDD or VSS to a signal),
+  drc, routing (the ECO's detailed route left 2,109 violations, at the west port-buffer
+  strip and at the egress fence's west edge, where 4,169 hold buffers gathered), slack
+  (setup -593.2 ps at SS, output setup -170.8 ps, hold -26.1 ps at FF), electrical (871
+  slew misses at SS), clocks (port skew 112.3 ps at SS, clock slew 88.8 ps at TT) and
+  record (`signoff/pending` has each figure).
+- The setup figure comes from the ECO stage: `repair_design` took 383 `HB1xp67` hold cells
+  as long-wire repeaters, and new nets had no parasitics during repair. The stage now frees
+  the hold cells for hold repair alone; this has not yet been through sign-off.
+- The ingress fence now starts 6 um from the west edge and keeps 12 um off the spine's
+  edges (commit 143a32a). Run `srhv_l` with it routed with 44 violations after six passes
+  (1,285 in run `srhv_k`) and global-route overflow 0; it has not been through sign-off.
 - Port registers are aimed on placement parasitics, and routing moves them: in run
-  `srhv_k` the ingress registers come 58 ps before the mean at SS, the result registers
-  up to 80 ps after it, and lane 5's registers that the top launches 166 ps before it,
-  against 50 ps (`make check-targets`). The clock estimate of the tree stage does not
+  `srhv_k_full` lane 5's registers that the top launches come 152.7 ps before the mean at
+  SS, and the result registers' tree came about 190 ps late routed, so hold repair put
+  thousands of buffers on the lanes' result paths. The tree stage's clock estimate does not
   match the routed clock nets.
-- Nine top nets cross a lane on M3 in run `srhv_k`.
-- The four-state check passes on the routed netlist of run `srhv_k` but fails on the
-  top's final database (`build/srhv`, run `srhv_top_route`), whose chain 34 ends on an
-  unreset register.
+- The ECO stage routes the whole top again, about an hour; the incremental global route
+  that would keep the routing did not end in 50 minutes with three congestion passes.
+- Seven top nets cross a lane on M3 in run `srhv_k_full`.
 - Placed cells: about 168,000 are projected against the target of about 210,000. The lane's
   function needs about half of the 24,000 cells that were estimated for it, and no logic is
   added to reach a size. Eight lanes remain nearer the target than six.
