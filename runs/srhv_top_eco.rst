@@ -125,3 +125,67 @@ on the final databases of the lane and of this run::
 
 The four-state check now passes on the final database: each top chain ends on a reset
 register (it failed on the database of run ``srhv_top_route``).
+
+Run srhv_l: the ingress fence moved
+-----------------------------------
+
+Of the 1,285 violations that detailed routing left in run ``srhv_k``, 1,061 lay in the
+west 10 um (516 at y = 110 to 120 um, 434 at y = 170 to 190 um): shorts and end-of-line
+keep-outs on M2 to M4 among the header buffers. The 3 um strip between the die edge and
+the ingress fence held 28 um2 of cells in each 30 um2 slice of 10 um (``4_cts.odb``: 331
+header buffers, 163 hold buffers, 51 spine repeaters and 34 of the first column's AND-OR
+gates for the pins of lanes 0 and 1 in y = 110 to 130 um alone), the same crowding that
+the egress fence's margins had cured at the east end.
+
+Run ``srhv_l`` (``build/srhv_l``, the synthesis of ``srhv_k``) moves the ingress fence to
+x = 6 um and keeps it 12 um off both edges of the spine (16 x 74.8 um, 1,089 instances),
+with the other scripts of commit 7974a73 and seven threads, from the floorplan on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``srhv_k``
+     - ``srhv_l``
+   * - tree: setup / hold (placement parasitics)
+     - +1.8 / +8.3 ps
+     - -0.8 / +8.8 ps
+   * - global route: overflow after 20 passes
+     - 9
+     - 0 (7 min 46 s)
+   * - global route parasitics: setup / hold
+     - -158.7 / -143.0 ps
+     - -125.9 / -32.7 ps
+   * - detailed route, violations after passes 0 to 6
+     - 30,495, 10,446, 8,758, 2,474, 1,563, 1,320, 1,285
+     - 31,564, 9,065, 7,653, 1,183, 343, 103, 44 (50 min)
+   * - routed and extracted, at the start of the ECO
+     - setup -149.1, hold -191.9 ps, 896 slew misses
+     - setup -153.9, hold -41.0 ps, 1,002 slew misses
+
+Of the 44 violations left, 18 lie at x = 20 to 30 um, y = 170 to 180 um, 10 in the west
+10 um and 12 at the east end. The stage's log was cut short by a second ``make`` that was
+started on the same build while the stage wrote its database and was stopped within
+seconds; the log in the build folder was rebuilt from the first ``make``'s output, and the
+database is the first one's.
+
+In ``srhv_l``'s ECO (hold cells freed for hold repair alone), one clock gate was resized,
+setup repair ended at -39.7 ps (50 endpoints) and hold repair took 1,985 buffers
+(``srhv_k_full``: 4,169).
+
+Clock estimate against the routed tree
+--------------------------------------
+
+Mean rising clock arrival at SS on ``srhv_l``'s routed database, extracted and with the
+tree stage's estimate (``set_wire_rc -clock -layer M5``) and others, over 64 registers of
+each group::
+
+   extracted      mean  606.9  res  618.9  ingress  597.6  counters  569.8  select  537.9  lane pins  285.2
+   place M5       mean  563.9  res  569.2  ingress  559.7  counters  550.6  select  547.0  lane pins  287.4
+   place M4       mean  585.2  res  589.6  ingress  583.9  counters  567.9  select  558.8  lane pins  304.4
+   place M3       mean  590.4  res  588.5  ingress  593.0  counters  568.1  select  550.6  lane pins  335.5
+
+The lane trunk's estimate holds (285.2 against 287.4 ps), but the register tree comes
+43 ps later routed than the tree stage reckoned, so the lanes' flops, aimed at the mean,
+run early against the top's registers. No setting of one layer matches both; this is
+recorded for the tree stage and not yet acted on.
