@@ -189,3 +189,26 @@ The lane trunk's estimate holds (285.2 against 287.4 ps), but the register tree 
 43 ps later routed than the tree stage reckoned, so the lanes' flops, aimed at the mean,
 run early against the top's registers. No setting of one layer matches both; this is
 recorded for the tree stage and not yet acted on.
+
+Run srhv_l: ECO, final database and GDS
+---------------------------------------
+
+``make top-gds`` on ``build/srhv_l`` with the scripts of commit 91a9c7b (the ECO's hold
+cells freed for hold repair alone) and seven threads. The ECO's global route overflowed
+by 0 (8 min 34 s), and detailed routing left 31,914, 9,270, 8,368, 1,692, 641, 260 and
+132 violations after passes 0 to 6 (49 min); 41 of the 132 lie at x = 470 to 480 um,
+y = 130 to 140 um, and 44 at x = 20 to 30 um, y = 110 to 130 um. No ``HB1xp67`` repeater
+is left in the final netlist. The final stage read::
+
+   worst slack max -303.8
+   worst slack min -67.7
+   tns max -119762.0
+   tns min -1448.8
+
+The worst setup path is again the return chain from the west column's select register
+to ``u_return.res_result[741]``: each column's AO221 drives 25 to 30 fF of wire, 120 to
+175 ps a stage, and the hold buffer that repair put on the result register's input
+(``hold6973``, HB4xp67) takes 189 ps at 233 ps of slew once the top is routed again.
+Hold repair found 1,112 endpoints, the worst (-62.9 ps) on ``u_return.res_result[182]``,
+which a lane's output feeds; the result registers' tree arrives after the lanes' launch
+(see the clock estimate above).

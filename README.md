@@ -74,7 +74,11 @@ Open:
   the hold cells for hold repair alone; this has not yet been through sign-off.
 - The ingress fence now starts 6 um from the west edge and keeps 12 um off the spine's
   edges (commit 143a32a). Run `srhv_l` with it routed with 44 violations after six passes
-  (1,285 in run `srhv_k`) and global-route overflow 0; it has not been through sign-off.
+  (1,285 in run `srhv_k`) and global-route overflow 0, and with the new ECO stage reached
+  a final database and GDS with 132 router violations (2,109 in run `srhv_k_full`) and
+  no `HB1xp67` repeater; the final stage read setup -303.8 ps and hold -67.7 ps, on the
+  return chain's unrepeated AND-OR stages and on hold buffers that repair put on the
+  result registers' inputs. It has had no whole sign-off run.
 - Port registers are aimed on placement parasitics, and routing moves them: in run
   `srhv_k_full` lane 5's registers that the top launches come 152.7 ps before the mean at
   SS, and the result registers' tree came about 190 ps late routed, so hold repair put
