@@ -212,3 +212,28 @@ to ``u_return.res_result[741]``: each column's AO221 drives 25 to 30 fF of wire,
 Hold repair found 1,112 endpoints, the worst (-62.9 ps) on ``u_return.res_result[182]``,
 which a lane's output feeds; the result registers' tree arrives after the lanes' launch
 (see the clock estimate above).
+
+Run srhv_l: partial sign-off
+----------------------------
+
+With ``build/srhv`` pointed to ``build/srhv_l``,
+``signoff run signoff/srhv.toml --only lvs,routing,slack,clocks,electrical --out build/signoff_l -j 15``
+(SIGNOFF PARTIAL is no sign-off). Three groups ended before the session's end::
+
+   OPEN  lvs          6 of 7 items passed, 980 s
+         fail shorts: 19 shorts: hdr_data[880] to hdr_data[882], net7962 to spine_net_376_2, _00727_ to u_return.chain[309], ... and 14 more
+   OPEN  electrical   10 of 19 items passed, 2160 s
+         fail slew/func/SS: 430 pins over; worst output1599/A 0.6044 ns (at most 0.32), output1447/A 0.595 ns (at most 0.32)
+         fail slew/func/TT: 124 pins over; worst spine_rep_383_3/A 0.4786 ns (at most 0.32)
+   OPEN  slack        31 of 45 items passed, 2161 s
+         fail setup/func/SS: -0.30378 ns (at least 0), u_return.g_column[0].u_column/select[1]$_SDFF_PN0_/QN to u_return.res_result[741]$_DFF_P_/D; 1385 of 16475 endpoints miss, by 117.2 ns in all
+         fail hold/func/SS: -0.067686 ns (at least 0), u_counters.g_counter[2].count[19]$_SDFFE_PP0P_/QN to u_counters.g_counter[3].count[11]$_SDFFE_PP0P_/SI; 29 of 16286 endpoints miss
+         fail hold/func/FF: -0.062671 ns (at least 0), u_counters.g_counter[2].count[19]$_SDFFE_PP0P_/QN to u_counters.g_counter[3].count[11]$_SDFFE_PP0P_/SI; 82 of 16286 endpoints miss
+         fail setup/shift/SS: -0.13063 ns (at least 0), apb_presetn to u_sync.apb_count[13]$_SDFF_PN0_/D; 31 of 16473 endpoints miss
+
+The clocks and routing groups had not ended after an hour and were stopped with the run,
+so they have no figure for ``srhv_l``. Against ``srhv_k_full``: 19 shorts in place of 207,
+430 slew misses at SS in place of 871 (no capacitance miss left), setup -303.8 in place of
+-593.2 ps, hold -67.7 ps at SS (a scan link between two counters' gated trees) against
+-26.1 ps at FF. ``signoff/pending`` keeps run ``srhv_top_eco``'s figures, the last whole
+run.

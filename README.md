@@ -78,7 +78,10 @@ Open:
   a final database and GDS with 132 router violations (2,109 in run `srhv_k_full`) and
   no `HB1xp67` repeater; the final stage read setup -303.8 ps and hold -67.7 ps, on the
   return chain's unrepeated AND-OR stages and on hold buffers that repair put on the
-  result registers' inputs. It has had no whole sign-off run.
+  result registers' inputs. It has had no whole sign-off run; a partial one (lvs,
+  electrical and slack; clocks and routing stopped unfinished at the session's end) read
+  19 shorts (207 before), 430 slew misses at SS (871), setup -303.8 ps and hold -67.7 ps
+  at SS (record `srhv_top_eco`).
 - Port registers are aimed on placement parasitics, and routing moves them: in run
   `srhv_k_full` lane 5's registers that the top launches come 152.7 ps before the mean at
   SS, and the result registers' tree came about 190 ps late routed, so hold repair put
