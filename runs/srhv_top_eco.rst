@@ -218,7 +218,7 @@ Run srhv_l: partial sign-off
 
 With ``build/srhv`` pointed to ``build/srhv_l``,
 ``signoff run signoff/srhv.toml --only lvs,routing,slack,clocks,electrical --out build/signoff_l -j 15``
-(SIGNOFF PARTIAL is no sign-off). Three groups ended before the session's end::
+(SIGNOFF PARTIAL is no sign-off). Three groups ended within the hour that the run was given::
 
    OPEN  lvs          6 of 7 items passed, 980 s
          fail shorts: 19 shorts: hdr_data[880] to hdr_data[882], net7962 to spine_net_376_2, _00727_ to u_return.chain[309], ... and 14 more

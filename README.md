@@ -79,7 +79,7 @@ Open:
   no `HB1xp67` repeater; the final stage read setup -303.8 ps and hold -67.7 ps, on the
   return chain's unrepeated AND-OR stages and on hold buffers that repair put on the
   result registers' inputs. It has had no whole sign-off run; a partial one (lvs,
-  electrical and slack; clocks and routing stopped unfinished at the session's end) read
+  electrical and slack; clocks and routing stopped unfinished after an hour) read
   19 shorts (207 before), 430 slew misses at SS (871), setup -303.8 ps and hold -67.7 ps
   at SS (record `srhv_top_eco`).
 - Port registers are aimed on placement parasitics, and routing moves them: in run
