@@ -59,6 +59,9 @@ two dependent table lookups fit at 1.0 GHz.
      - ``top_return_column``
      - one column of the return multiplexer: its select register and one AND-OR stage per bit
    * - top
+     - ``top_return_select``
+     - one bank of a column's select register, for one group of 70 result bits
+   * - top
      - ``top_apb``
      - APB register file on ``apb_pclk``
    * - top
@@ -200,7 +203,10 @@ synchronizer. Chains do not mix clocks: four in each lane, four core chains and 
 chain at the top, so ``CHAINS`` = 4 x ``LANES`` + 5. Lane ``k`` uses ``scan_in`` and
 ``scan_out`` bits 4k to 4k + 3, the top's core chains the next four bits and the APB chain
 the last one. In ``test_mode`` the reset synchronizers are bypassed, and ``scan_en`` enables
-every clock gate through its test enable. The chains are stitched by location after
+every clock gate through its test enable. Both resets, ``rst_n`` and ``apb_presetn``, are
+held deasserted (high) and static for the whole of scan shift, so the shift mode's
+constraints hold them at 1 as they hold ``test_mode`` and ``scan_en``, and the scan shift
+simulation drives them so. The chains are stitched by location after
 placement, and a scan shift simulation of the final netlist flushes every chain. Each of
 the top's chains ends on a register that reset sets and that the free clock drives, so
 that no ``scan_out`` bit is unknown after reset.
@@ -431,3 +437,10 @@ Changes after the freeze:
        stages of each result bit into an AO22 in each column and an OR4 at the east end, so
        four wires per bit ran along the spine in place of one, and 5,776 repeaters sat on the
        lane outputs.
+   * - Each column's select register has one bank per group of 70 result bits, all holding
+       the registered ``out_valid`` of the column's two lanes, in ``top_return_select``,
+       which synthesis keeps whole so that the banks are not merged. The function is
+       unchanged.
+     - In the routed top (run ``srhv_l``) the return chain missed setup by 303.8 ps at SS:
+       one select register drove about 1,120 AND-OR inputs through nine buffers and clones
+       (400 ps), ahead of the chain's four AND-OR stages.

@@ -9,20 +9,6 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Middle of the lane's min and max rising clock tree paths, from its Liberty
-proc lane_insertion_delay {liberty} {
-  set text [read [open $liberty]]
-  set found {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set start [string first "timing_type : $kind;" $text]
-    if {$start < 0 || ![regexp {cell_rise\(scalar\)[^"]*"([0-9.]+)"} [string range $text $start end] -> value]} {
-      error "no $kind arc in $liberty"
-    }
-    lappend found $value
-  }
-  return [expr {([lindex $found 0] + [lindex $found 1]) / 2.0}]
-}
-
 # Rising clk arrival at a pin, at SS unless told, in ps
 proc pin_clock_arrival {pin {corner slow}} {
   sta::worst_slack_cmd max
@@ -408,6 +394,20 @@ proc port_groups {pattern direction} {
 # later. The inputs stay 22 ps early at FF (42 ps at SS placed): aimed 25 ps
 # early at SS instead (run srhv_i), their gate found no earlier net and
 # stayed 10 ps late, and hold took 400 more buffers at the west end.
+#
+# The estimate is not uniformly off. Against the extracted tree of run srhv_l
+# (the same tree routed, SPEF of its route stage), the registers' mean came
+# 42.9 ps later at SS (38.7 at FF) than this stage's estimate, the result
+# registers 64.3 ps later (55.5), the ingress registers 38.2 (37.2), the
+# counters 17.0 (14.3), the select registers 9.1 ps earlier (0.9) and the lane
+# pins on the trunk 2.2 ps earlier (1.1 later). No single clock wire RC fits
+# those (a higher one moves the lane trunk and the select registers as much as
+# the fenced trees), since the error lies in the routed detours of the two
+# fenced trees. So the aims carry the measured offsets from the mean: the
+# result registers 21.4 ps more than the mean at SS, the lanes 42.9 ps less,
+# and the ECO stage trims the lanes again on the extracted tree.
+set result_routed_late 21.4
+set lane_routed_early 42.9
 for {set pass 0} {$pass < 2} {incr pass} {
   set mean_fast [mean_clock_arrival clk fast]
   set mean_slow [mean_clock_arrival clk slow]
@@ -416,7 +416,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     align_group "[[$handle getInst] getName] (in)" $handle $pins [expr {$mean_fast - 22.0}] 6.0 fast
   }
   dict for {handle pins} [port_groups res_* out] {
-    align_group "[[$handle getInst] getName] (out)" $handle $pins [expr {$mean_slow - 5.0}] 6.0 slow
+    align_group "[[$handle getInst] getName] (out)" $handle $pins [expr {$mean_slow - 5.0 - $result_routed_late}] 6.0 slow
   }
 }
 detailed_placement
@@ -443,7 +443,7 @@ while {1} {
   set latest [tcl::mathfunc::max {*}[lane_arrivals]]
   puts [format "register tree: mean %.1f ps, latest lane pin %.1f ps, lane flops %.1f ps, %d stages" \
     $mean $latest [expr {$latest + $lane_insertion}] $stages]
-  if {$latest + $lane_insertion <= $mean + 10.0 || $stages >= 16} break
+  if {$latest + $lane_insertion <= $mean + $lane_routed_early + 10.0 || $stages >= 16} break
   set loads {}
   foreach iterm [$port_net getITerms] {
     if {[$iterm getInst] ne $trunk_root} {
@@ -460,7 +460,7 @@ set mean [mean_clock_arrival clk slow]
 foreach lane [lane_instances] {
   set name [$lane getName]
   set pin [get_pins $name/clk]
-  set target [expr {$mean - $lane_insertion}]
+  set target [expr {$mean + $lane_routed_early - $lane_insertion}]
   set stages 0
   while {[set arrival [pin_clock_arrival $pin]] < $target - 10.0 && $stages < 16} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \

@@ -29,6 +29,15 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && !$slew_misses && !$cap_misses} {
   exit
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 # Repair
 set before {}
 foreach inst [$block getInsts] {
@@ -36,6 +45,68 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+
+# Lane clock trim on the extracted tree
+# The tree stage aims each lane's flops (its clock pin plus the middle of the
+# lane's Liberty insertion delay) at the top registers' mean, with an offset
+# measured on an earlier routed tree. Here the extracted arrivals decide: a lane
+# whose flops come more than 10 ps before the mean at SS gets BUFx4 stages at
+# its clock pin, before hold repair, so that hold repair does not pad every
+# lane-to-top path for a clock skew. A lane that comes late is left as it is
+# and reported. insert_buffer drops the SPEF of the net that it splits, so each
+# stage's delay is read from its own pins and added to the extracted arrival.
+source /opt/signoff/sdc.tcl
+set lane_insertion [lane_insertion_delay $::env(LANE_LIB_SLOW)]
+proc eco_clock_arrival {pin corner} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {[dict get $times clk $corner] * 1e12}]
+}
+set mean_slow [mean_clock_arrival clk slow]
+set mean_fast [mean_clock_arrival clk fast]
+set lane_arrival {}
+foreach lane [lane_instances] {
+  set name [$lane getName]
+  dict set lane_arrival $name [list [eco_clock_arrival [get_pins $name/clk] slow] [eco_clock_arrival [get_pins $name/clk] fast]]
+}
+set trimmed 0
+foreach lane [lane_instances] {
+  set name [$lane getName]
+  lassign [dict get $lane_arrival $name] slow fast
+  set added_slow 0.0
+  set added_fast 0.0
+  set stages 0
+  while {$slow + $added_slow + $lane_insertion < $mean_slow - 10.0 && $stages < 8} {
+    set iterm [$lane findITerm clk]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/clk] \
+      -buffer_name ${name}_clk_trim_$stages -net_name ${name}_clk_trim_net_$stages
+    set stage [[net_driver [$iterm getNet]] getInst]
+    if {![string match *_clk_trim_* [$stage getName]]} {
+      error "insert_buffer made no ${name}_clk_trim_$stages"
+    }
+    # Beside the lane's pin, on the spine side
+    lassign [$iterm getAvgXY] found x y
+    set lane_box [$lane getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    if {$y > ([$lane_box yMin] + [$lane_box yMax]) / 2} {
+      set y [expr {[$lane_box yMax] + 2 * $dbu}]
+    } else {
+      set y [expr {[$lane_box yMin] - 2 * $dbu - [[$stage getMaster] getHeight]}]
+    }
+    $stage setLocation $x $y
+    $stage setPlacementStatus PLACED
+    set input [get_pins [$stage getName]/A]
+    set output [get_pins [$stage getName]/Y]
+    set added_slow [expr {$added_slow + [eco_clock_arrival $output slow] - [eco_clock_arrival $input slow]}]
+    set added_fast [expr {$added_fast + [eco_clock_arrival $output fast] - [eco_clock_arrival $input fast]}]
+    incr stages
+    incr trimmed
+  }
+  puts [format "ECO: lane clock %s: flops at %.1f ps at SS and %.1f at FF (top mean %.1f and %.1f), %d stages adding %.1f and %.1f ps" \
+    $name [expr {$slow + $lane_insertion}] [expr {$fast + [lane_insertion_delay $::env(LANE_LIB_FAST)]}] \
+    $mean_slow $mean_fast $stages $added_slow $added_fast]
+}
+puts "ECO: $trimmed lane clock trim stages"
 
 # Clock gates
 # An ICGx1 drives its gated tree's root buffer, and where the detailed router
@@ -61,7 +132,10 @@ puts "ECO: $resized_gates clock gates resized"
 # came out longer and slower. On global-route parasitics the select registers
 # of the west column saw a 287 ps clock slew at SS.
 repair_clock_nets -max_wire_length 80
-repair_design
+# Slew and load with a margin, since the route after repair moves wires: the
+# ECO of run srhv_l repaired to the limits and left 430 slew misses at SS once
+# routed again.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
 # Hold cells are freed for hold repair alone. Free for repair_design too, they
 # became its long-wire repeaters: in run srhv_k_full three HB1xp67 in a row

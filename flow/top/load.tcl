@@ -39,6 +39,20 @@ proc lane_instances {} {
   return $found
 }
 
+# Middle of the lane's min and max rising clock tree paths, from its Liberty
+proc lane_insertion_delay {liberty} {
+  set text [read [open $liberty]]
+  set found {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set start [string first "timing_type : $kind;" $text]
+    if {$start < 0 || ![regexp {cell_rise\(scalar\)[^"]*"([0-9.]+)"} [string range $text $start end] -> value]} {
+      error "no $kind arc in $liberty"
+    }
+    lappend found $value
+  }
+  return [expr {([lindex $found 0] + [lindex $found 1]) / 2.0}]
+}
+
 proc um {dbu} {
   return [ord::dbu_to_microns $dbu]
 }

@@ -20,6 +20,62 @@ global_placement -timing_driven -density 0.6 -skip_io -skip_initial_place
 foreach buffer $spine_buffers {
   $buffer setPlacementStatus PLACED
 }
+
+# Return chain repeaters
+# Each result bit's AND-OR stage drives the same bit's stage in the next column,
+# 132 um east (one column pitch), and repair_design, whose wire limit is 300 um,
+# left those wires whole: an AO221x2 took 120 to 175 ps a stage at SS on 25 to
+# 30 fF (run srhv_l). Each such net gets one buffer halfway between its driver
+# and its load, placed there on the placed positions and legalised below.
+proc return_chain_repeaters {master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no master $master_name"
+  }
+  set made 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_return\.g_column\\?\[([0-9]+)\\?\]\.u_column/} [$inst getName] -> column]} continue
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] getName] eq $master_name} continue
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal]} continue
+      set net [$output getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+      set loads {}
+      set other 0
+      foreach iterm [$net getITerms] {
+        if {$iterm eq $output} continue
+        if {[regexp {^u_return\.g_column\\?\[([0-9]+)\\?\]\.u_column/} [[$iterm getInst] getName] -> next] \
+            && $next == $column + 1} {
+          lappend loads $iterm
+        } else {
+          incr other
+        }
+      }
+      if {[llength $loads] != 1 || $other} continue
+      set load [lindex $loads 0]
+      lassign [$inst getLocation] x0 y0
+      lassign [[$load getInst] getLocation] x1 y1
+      set buffer [odb::dbInst_create $block $master return_rep_${column}_$made]
+      set driven [odb::dbNet_create $block return_net_${column}_$made]
+      $driven setSigType SIGNAL
+      [$buffer findITerm A] connect $net
+      $load disconnect
+      $load connect $driven
+      [$buffer findITerm Y] connect $driven
+      $buffer setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+      $buffer setPlacementStatus PLACED
+      incr made
+    }
+  }
+  return $made
+}
+set chain_repeaters [return_chain_repeaters BUFx4f_ASAP7_75t_L]
+puts "return chain repeaters: $chain_repeaters"
+if {!$chain_repeaters} {
+  error "no return chain net found between columns"
+}
+detailed_placement
 estimate_parasitics -placement
 
 # Port buffers, then slew, load and long wires
