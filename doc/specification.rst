@@ -341,7 +341,11 @@ inside a lane (lane pin to cell). Static drop is linear in current, so at the wo
 own power the limits are 2.2 / 1.25 = 1.76% and 0.8 / 1.25 = 0.64%, which are the values
 in the sign-off limits. Each macro counts 2.5 mW, its power at full access rate. The peak
 workload is back-to-back packets that each take both lookups and the inner IPv4 check,
-with random header contents. It is the testbench's workload run.
+with random header contents. It is the testbench's workload run, and sign-off counts the
+activity of its back-to-back part only (from ``workload_start_ns`` to ``workload_end_ns``,
+which the testbench prints), since the reset, table loading and ramp before it would
+bring the average down. The macro's 2.5 mW is added to what its Liberty view already
+gives for the clock (about 2.85 mW per macro at TT), so a macro counts about 5.35 mW.
 
 Timing budgets
 --------------

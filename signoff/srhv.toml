@@ -103,6 +103,9 @@ reason = "the top's scan flops and its four core chains and APB chain are built 
 
 [power]
 mode = "func"
+# Activity of the back-to-back part of the workload run only
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 
 # The six-lane run (test=six_lane) is not an extra bench here. The mutant
 # check reads the RTL without an extra bench's defines, so it would run the

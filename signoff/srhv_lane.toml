@@ -65,3 +65,8 @@ reason = "the lane has no reset synchronizer to bypass, and its clock gates take
 what = "constant_output"
 names = ["out_verdict[14]", "out_verdict[15]"]
 reason = "verdict bits 15:14 are reserved and always 0 (Interface specification, section Verdict)"
+
+# Activity of the back-to-back part of the workload run only
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
