@@ -10,7 +10,7 @@ srhv_lane,excepted_endpoints,0
 srhv_lane,exceptions,6
 srhv_lane,hold_slack_ns,0.007996
 srhv_lane,period_ns,1
-srhv_lane,power_mw,17.6897
+srhv_lane,power_mw,20.1407
 srhv_lane,setup_slack_ns,0.016563
 srhv_lane,synth_cells,11486
 srhv_lane,timed_endpoints,21051
