@@ -20,6 +20,8 @@ bench:
 include flow/lane.mk
 include flow/top.mk
 include flow/signoff.mk
+include flow/views.mk
+include flow/analysis.mk
 
 # Continuous integration
 ci:
