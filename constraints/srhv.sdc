@@ -84,13 +84,13 @@ set_input_delay {*}$apb -min 0 -add_delay [get_ports {test_mode scan_en}]
 # Asynchronous resets
 # rst_n and apb_presetn enter two-flop synchronizers (bypassed in test_mode),
 # so they get the specification's bound of one core period instead of a budget.
-# In scan shift the specification (section Test) holds both resets deasserted
-# and static, as the tester's shift procedure and the scan shift simulation
-# drive them: they are held at 1 by case analysis there, as test_mode and
-# scan_en are, and the bound applies in the other modes. A bypassed reset
-# bound to 1 ns in shift, where the clock period is 10 ns, had read a 130 ps
-# miss on apb_presetn to the APB domain's registers.
-if {[info exists case_scan_en] && $case_scan_en} {
+# In scan shift and capture the specification (section Test) holds both
+# resets deasserted and static, as the scan simulations drive them: they are
+# held at 1 by case analysis there, as test_mode and scan_en are, and the bound
+# applies in functional use. Bypassed in test_mode, a reset bound to 1 ns had
+# read misses of 130 ps in shift and 55 ps in capture on apb_presetn to the
+# APB domain's registers.
+if {[info exists case_test_mode] && $case_test_mode} {
   set_case_analysis 1 [get_ports {rst_n apb_presetn}]
 }
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]

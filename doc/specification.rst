@@ -204,9 +204,9 @@ chain at the top, so ``CHAINS`` = 4 x ``LANES`` + 5. Lane ``k`` uses ``scan_in``
 ``scan_out`` bits 4k to 4k + 3, the top's core chains the next four bits and the APB chain
 the last one. In ``test_mode`` the reset synchronizers are bypassed, and ``scan_en`` enables
 every clock gate through its test enable. Both resets, ``rst_n`` and ``apb_presetn``, are
-held deasserted (high) and static for the whole of scan shift, so the shift mode's
-constraints hold them at 1 as they hold ``test_mode`` and ``scan_en``, and the scan shift
-simulation drives them so. The chains are stitched by location after
+held deasserted (high) and static for the whole scan test, shift and capture, so the
+constraints of both test modes hold them at 1 as they hold ``test_mode`` and ``scan_en``,
+and the scan simulations drive them so. The chains are stitched by location after
 placement, and a scan shift simulation of the final netlist flushes every chain. Each of
 the top's chains ends on a register that reset sets and that the free clock drives, so
 that no ``scan_out`` bit is unknown after reset.
@@ -296,10 +296,12 @@ Rows are dealt in the order of each bit's source (its header port and ingress re
 so that the bits leave the west end without crossing one another.
 
 The ingress register sits in a fence 16 um wide at the west end of the spine, and the
-egress register with the drop counters in another, 32 um wide, at the east end. Both
-fences leave 12 um free along both edges of the spine, where the first and last columns'
-AND-OR gates sit beside the pins of lanes 0 and 1 and of lanes 6 and 7. The drop
-counters count the verdicts that leave the egress register, so they share its fence. Flat
+egress register in another, 32 um wide, at the east end. The drop counters count the
+verdicts that leave the egress register, so their own fence, also 32 um wide, lies 4 um
+west of it. Sharing the egress fence, the counters had settled beside the ``res_*`` pins,
+where global routing then overflowed. The fences leave 12 um free along both edges of the
+spine, where the first and last columns' AND-OR gates sit beside the pins of lanes 0 and 1
+and of lanes 6 and 7. Flat
 synthesis gives the gates between registers no module name, so a gate joins a fence when
 all of its loads lie in it, and so on back through its fan-in. The counters' adders, left
 out, lined the fence's edge and overflowed every layer there. A strip stays free between

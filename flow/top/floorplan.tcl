@@ -77,8 +77,8 @@ source $::env(TOP_PLATFORM_DIR)/openRoad/make_tracks.tcl
 # The window register sits at the west end of the spine next to hdr_*, and the
 # result register at the east end next to res_*. A strip stays free at each
 # edge for the port buffers, which join no group. The drop counters read the
-# result register's verdict, so they share its fence. Left free, they settled
-# at the west end, and the verdict bits to res_* then ran there and back.
+# result register's verdict, so they sit next to its fence. Left free, they
+# settled at the west end, and the verdict bits to res_* then ran there and back.
 #
 # The egress fence is twice as wide, with a 6 um strip, because it also holds
 # the counters' adders. At 16 um with a 3 um strip, the first global route
@@ -98,9 +98,15 @@ source $::env(TOP_PLATFORM_DIR)/openRoad/make_tracks.tcl
 # routing left in run srhv_k lay in the west 10 um.
 set dbu [$block getDbUnitsPerMicron]
 set spine_low [expr {$inset + $lane_height}]
+#
+# The counters have a fence of their own, 4 um west of the egress fence. Sharing
+# it, they settled in its north half in run srhv_m, beside the res_* pins, and
+# global routing overflowed by 11,996 at x = 460 to 515 um (2,499 in the 20 um
+# square at x = 480, y = 160), where the fence's cells reached 60% of the area.
 set fences [list \
   ingress 6.0 16.0 12.0 {u_ingress.lane_data* u_ingress.lane_meta* u_ingress.u_window_gate*} \
-  egress [expr {$die_width - 6.0 - 32.0}] 32.0 12.0 {u_return.res_result* u_return.res_valid* u_return.u_egress_gate* u_counters.*}]
+  egress [expr {$die_width - 6.0 - 32.0}] 32.0 12.0 {u_return.res_result* u_return.res_valid* u_return.u_egress_gate*} \
+  counters [expr {$die_width - 6.0 - 32.0 - 4.0 - 32.0}] 32.0 12.0 {u_counters.*}]
 foreach {name left fence_width margin patterns} $fences {
   set margin [expr {ceil($margin / $row) * $row}]
   set fence_low [expr {round(($spine_low + $margin) * $dbu)}]
