@@ -22,6 +22,7 @@ include flow/top.mk
 include flow/signoff.mk
 include flow/views.mk
 include flow/analysis.mk
+include flow/capture.mk
 
 # Continuous integration
 ci:

@@ -37,7 +37,7 @@ signoff: lane-final lane-gds lane-views $(SIGNOFF_TOP_TARGETS)
 	  signoff run $$config -j $(SIGNOFF_JOBS) 2>&1 | tee $$log; \
 	  tail -1 $$log | grep -q '^SIGNOFF PASS' || echo "signoff run $$config" >> $(CHECKS_DIR)/signoff_failed.txt; \
 	done
-	@for check in scan-shift bist-netlist xcheck flat-timing check-targets views lane-ir-total power-report; do \
+	@for check in scan-shift scan-capture bist-netlist xcheck flat-timing check-targets views lane-ir-total power-report; do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check || echo $$check >> $(CHECKS_DIR)/signoff_failed.txt; \
 	done
