@@ -161,18 +161,37 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# The whole top is routed again. The incremental router takes every net
-# through the few overflowed edges into its maze passes, and on this die it
-# had not ended after an hour on one thread; a fresh global route with the
-# route stage's settings takes a quarter of an hour.
-set destroyed 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+# The top's signal nets are routed again, and the clock nets keep their wires
+# unless a cell on them changed. The incremental router took every net through
+# the congested edges into its maze passes: on run srhv_l's ECO,
+# global_route -end_incremental (5,132 nets to reroute) had not ended after
+# 40 minutes, nor after 8 with -congestion_iterations 5 -allow_congestion,
+# where a fresh global route takes ten. Routing the clock nets again as well
+# (run srhv_l) moved the tree that hold repair had been judged on, and left
+# -67.7 ps of hold at SS on a scan link between two counters' gated trees.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set touched [$net getName] 1
+    }
   }
 }
-puts "ECO: wires of $destroyed nets removed, the top is routed again"
+set destroyed 0
+set kept 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} {
+    incr kept
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
+}
+puts "ECO: wires of $destroyed nets removed, $kept clock nets keep theirs"
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.20
 set_global_routing_layer_adjustment M4 0.15
