@@ -143,3 +143,11 @@ hold, with ideal clocks before the tree. Area is the placed cell area with macro
      - 130 after 20 passes
      - 2,109 router violations
      - 97,837
+   * - `srhv_closure <srhv_closure.rst>`_
+     - top with select banks, chain repeaters, lane edge obstructions and a counters fence, routed, ECO with the clock wires kept, final database and GDS, sign-off of every group but drc (``build/srhv_n``; ``srhv_m`` and ``srhv_o`` stopped at global route)
+     - -143.2 (flat, SS)
+     - -2,374 (flat, SS)
+     - -46.4 at SS, -29.4 at FF (flat)
+     - 0 after 8 passes (``srhv_m`` 11,996, ``srhv_o`` 33)
+     - 112 router violations
+     - 97,921
