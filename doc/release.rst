@@ -1,0 +1,121 @@
+Release 1.0
+===========
+
+Capim-SRHV 1.0 is the first hand-off of the SRv6 segment routing header validator. The
+block checks one 1,088-bit header window per clock in ASAP7 at 1.0 GHz and returns it with
+a verdict 13 cycles later. It is built as eight hardened lanes of three SRAM macros each
+under one top level. The chip places four copies, as the Integration notes describe.
+
+Release 1.0 has not been cut, because the top is not signed off. This note lists what the
+release is to contain and how it is rebuilt, and it will carry the release commit and its
+figures once the top passes. The lane has a whole sign-off run with SIGNOFF PASS (commit
+7166956, 28 checks passed). The latest top build is run ``srhv_n`` (commit 20593b8), whose
+open items are listed in ``signoff/pending`` and in the README.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - where
+     - what it holds
+   * - RTL
+     - ``rtl/``
+     - the top ``srhv``, the lane ``srhv_lane`` and their units in SystemVerilog, one module
+       a file, with the SRAM, clock gate and synchronizer wrappers
+   * - reference model and cases
+     - ``model/``, ``tests/cases/``
+     - the model ``srhv_model_pkg`` with its self-test, and the directed cases with their
+       generator
+   * - testbench
+     - ``tb/``, ``sim/``
+     - ``srhv_tb`` with its ten runs, one of them the sustained workload, and the simulation
+       models of the SRAM macro and two kit cells
+   * - constraints
+     - ``constraints/``
+     - an SDC for each mode (func, shift, capture) at each level, and the lane's view SDC
+   * - flow
+     - ``flow/``, ``Makefile``
+     - ORFS for synthesis, then the project's own Tcl stages for floorplan, pins, power
+       grid and bumps, scan, placement, clock tree, routing, ECO, final database and GDS
+   * - sign-off configurations
+     - ``signoff/``
+     - the configurations and limits of both levels, the committed bump list, and the
+       pending list
+   * - project checks
+     - ``scripts/``
+     - CI, and the checks that sign-off does not make (scan shift, BIST on the netlists,
+       four-state, flat timing, targets, floorplan)
+   * - hand-off views
+     - ``make views``, into ``build/views/``
+     - for each level the GDS, an abstract LEF, the netlist, SPEF, Liberty at SS, TT and FF,
+       and the resolved SDC of each mode
+   * - documents
+     - ``doc/``, ``runs/``, ``README.md``
+     - the specification, the Interface specification, the design review, the Integration
+       notes, this note, the run table with a record of each run that decided something,
+       and the README with its table of targets
+
+Rebuilding
+----------
+
+The build fetches nothing. These tools must be installed, and these are the versions on
+the build machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tool
+     - version
+   * - ``signoff``, the project's sign-off
+     - 1.6d
+   * - OpenROAD-flow-scripts with its ASAP7 platform (``FLOW_HOME``, by default
+       ``/opt/orfs/flow``)
+     - as installed, with no version of its own
+   * - OpenROAD
+     - 26Q2
+   * - OpenSTA (``sta``), for the flat timing
+     - 3.1.0
+   * - Yosys with ``read_slang``
+     - 0.69
+   * - Verilator
+     - 5.046
+   * - Icarus Verilog
+     - 13.0
+   * - KLayout
+     - 0.30.8
+   * - make, Python 3, git
+     - 4.4.1, 3.11.7, 2.47.3
+
+``.ci/run`` installs make, Python 3 and git with apt-get where they are missing, and stops
+if Verilator, Yosys, OpenROAD, ``signoff`` or KLayout is missing. Icarus Verilog and
+OpenSTA are not checked there, but ``make signoff`` needs both.
+
+From a clean checkout, with an empty ``build`` folder:
+
+1. ``make ci`` runs the model's self-test, the testbench, the function checks of sign-off
+   at both levels, the lane through placement with its floorplan check, both early
+   sign-off runs and the top's synthesis. It ends with a line
+   ``ci: N passed, N failed``.
+2. ``make signoff`` builds the lane to its final database, GDS and views, builds the top
+   through its ECO to its final database and GDS, runs the sign-off command on both levels,
+   and then the project checks. It runs every step even after a failure, fails unless both
+   levels read SIGNOFF PASS and every check passes, and lists what failed in
+   ``build/checks/signoff_failed.txt``.
+3. ``make views`` writes the hand-off views from the final databases.
+
+``make signoff`` takes hours. In run ``srhv_k`` the top's detailed route took 50 minutes,
+and in run ``srhv_k_full`` the ECO's route of the whole top took 58 minutes with a peak of
+14.9 GB, and the top's whole sign-off run 89 minutes. ``TOP_THREADS`` (default 4) and
+``SIGNOFF_JOBS`` (default 8) set the threads.
+
+What stays open
+---------------
+
+Every miss of the top stands in the pending list (``signoff/pending``) with its figure from
+the latest run that measured it, and the README's open items say what limits each one. In
+run ``srhv_n`` these are the clock alignment at the port registers and the lanes, the
+router violations that the ECO's route leaves between the counters and egress fences, and
+the lvs, routing and drc results that follow from them.
