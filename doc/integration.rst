@@ -426,7 +426,7 @@ A scan shift simulation flushed all 37 chains on the final netlists of run ``srh
 and a four-state simulation of the same netlists showed no ``scan_out`` bit unknown after
 reset. A capture simulation (``make scan-capture``) loads pseudo-random states through the
 chains, applies one capture clock and compares every flop with the RTL's next state: it
-passed on the lane and on the netlists of run ``srhv_l`` (50,222 flop captures, no
+passed on the lane and on the netlists of run ``srhv_n`` (50,462 flop captures, no
 mismatch). Its random patterns are no ATPG set, and the block comes with none.
 
 What the chip provides

@@ -243,3 +243,33 @@ registers had moved in run ``srhv_l``. In ``srhv_n`` the lane trunk came later t
 ECO read every lane's flops after the mean (605.2 to 624.8 ps at SS against 565.3, and 392
 to 408 ps at FF against 349.5), and its trim, which only adds delay, did nothing. The trim
 has to be able to take the tree stage's lane delay stages out again.
+
+Project checks on the final netlists
+------------------------------------
+
+``make -k flat-timing check-targets CHECKS_DIR=build/checks_n`` and ``make -k scan-shift
+bist-netlist xcheck scan-capture CHECKS_DIR=build/checks_n2`` on run ``srhv_n`` and the
+lane's final database::
+
+   FAIL flat timing func ss: setup WNS -143.225 TNS -2374.345, hold WNS -46.443 TNS -210.857 ps
+   PASS flat timing shift ss: setup WNS 493.919 TNS 0.000, hold WNS 32.100 TNS 0.000 ps
+   FAIL flat timing capture ss: setup WNS -143.225 TNS -2374.345, hold WNS -46.443 TNS -210.857 ps
+   FAIL flat timing func ff: setup WNS 49.471 TNS 0.000, hold WNS -29.356 TNS -428.978 ps
+   PASS flat timing shift ff: setup WNS 653.645 TNS 0.000, hold WNS 0.319 TNS 0.000 ps
+   FAIL flat timing capture ff: setup WNS 49.471 TNS 0.000, hold WNS -29.356 TNS -428.978 ps
+   PASS SLVT share total with 8 lanes 9.1% (16993 of 186571 cells, at most 32%)
+   FAIL clock arrival at the spine registers at ss: 499.6 to 701.9 ps against the top's mean of 606.0 ps, worst 106.4 ps off (g_lane[7].u_lane/top_launch), at most 50.0 ps
+   FAIL clock arrival at the spine registers at ff: 296.2 to 423.8 ps against the top's mean of 360.0 ps, worst 63.8 ps off (g_lane[7].u_lane/top_launch), at most 50.0 ps
+   PASS top signal routing over the lanes on M7 only (0 nets on other layers over a lane)
+   SCAN PASS: 37 chains
+   bist_netlist good: PASS: BIST_FAIL 00000000, stuck macros 0
+   bist_netlist stuck: PASS: BIST_FAIL 00000020, stuck macros 1
+   xcheck netlist: PASS
+   CAPTURE: 50462 flop captures compared, 10121 change at the capture edge, 0 mismatches (0 unknown in the RTL)
+
+Against run ``srhv_k_full``: flat setup at SS -593.2 to -143.2 ps, at FF -24.3 to +49.5 ps,
+hold at FF -42.1 to -29.4 ps (at SS -24.2 to -46.4 ps), shift setup -55.2 ps to a pass,
+and the top nets over a lane 7 to 0. The worst setup path runs from ``hdr_valid``
+(launched at the reference register's 677.6 ps) to ``u_ingress.lane_valid[0]``, whose
+clock the tree stage moved to an earlier net (491.8 ps); the worst hold paths run from
+``hdr_data`` into the ingress registers, whose fenced tree comes late. Both are class C1.

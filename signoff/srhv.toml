@@ -47,11 +47,8 @@ from = ["rst_n", "apb_presetn"]
 modes = ["func"]
 reason = "each reset enters its own two-flop synchronizer and is then a synchronous reset of its domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "apb_presetn"]
-modes = ["shift", "capture"]
-reason = "test_mode bypasses the reset synchronizers, and both resets are held static during scan"
+# In shift and capture both resets are held at 1 by case analysis (the
+# specification's Test section), so they cross nothing there.
 
 [[crossing]]
 scheme = "synchroniser"

@@ -42,7 +42,7 @@ the specification (section RTL freeze).
 | result output delay | 450 ps | in the SDC, sign-off `sdc` check passes | early sign-off |
 | APB | 100 MHz, asynchronous, 5 ns each way | crossings bounded at 1.0 ns, sign-off `crossings` passes on the placed top | run `srhv_place` |
 | modes | func, shift, capture | an SDC for each at each level | `constraints/` |
-| full scan | every flop but synchronizer first stages | 4 chains a lane, 4 core and 1 APB chain at the top, each top chain ending on a reset register; every chain shifts, and one capture clock from random loaded states matches the RTL flop by flop, on the final netlists | runs `srhv_n`, `srhv_l` (capture) |
+| full scan | every flop but synchronizer first stages | 4 chains a lane, 4 core and 1 APB chain at the top, each top chain ending on a reset register; every chain shifts, and one capture clock from random loaded states matches the RTL flop by flop, on the final netlists | run `srhv_n` |
 | lane utilization | 53% at the floorplan | 52.83% | run `srhv_lane_place` |
 | channels between lanes | at most 12 um | 11.664 um | run `srhv_checks_placed` |
 | layers | lanes M1 to M6, top M1 to M7, M8 and M9 power only | lane on M1 to M6, top on M1 to M7 and on M7 only over the lanes | run `srhv_n` |
