@@ -273,3 +273,51 @@ and the top nets over a lane 7 to 0. The worst setup path runs from ``hdr_valid`
 (launched at the reference register's 677.6 ps) to ``u_ingress.lane_valid[0]``, whose
 clock the tree stage moved to an earlier net (491.8 ps); the worst hold paths run from
 ``hdr_data`` into the ingress registers, whose fenced tree comes late. Both are class C1.
+
+Sign-off of run srhv_n
+----------------------
+
+``signoff run signoff/srhv.toml --only lock,size,structure,design,lvs,routing,equiv,
+crossings,parasitics,electrical,corners,slack,placement,rtl,grid,power,ir,exceptions,clocks,
+macros,constrained,sdc,gatesim,levels,goals -j 12 --out build/signoff_n`` on commit
+20593b8, with drc left out for time and bench, coverage and mutants run before on the same
+RTL. It was stopped after 75 minutes, before lvs, routing, clocks, exceptions, constrained,
+sdc, levels and goals had ended, so those have no figure from this run. The groups that
+ended::
+
+   PASS  lock, size, structure, design, equiv, rtl, gatesim, placement, grid, macros,
+         power, parasitics, corners
+   FAIL  crossings    11 of 12 items passed   (other/rst_n: matches no crossing)
+   OPEN  electrical   10 of 19 items passed   slew 0.4114 ns at SS on spine_rep_1002_3/A, 54 pins over
+   OPEN  slack        32 of 45 items passed   setup -0.11108 ns at SS, hdr_valid to u_ingress.lane_valid[0]/D
+                                              hold -0.046443 ns at SS, -0.029356 ns at FF, a select bank's QN to u_return.res_result[1020]/SI
+   FAIL  ir           0 of 2 items passed     drop/VDD 1.8256 %, drop/VSS 1.8413 % (at most 1.76)
+   note: activity is counted from 5637 to 7853 ns of the run's 7853
+   note: each srhv_lane counts with the 20.14 mW of its own run
+
+Crossings failed on its entry for the resets in the test modes, which no longer matches a
+crossing since the resets are held at 1 there. With the entry removed (commit 7c102de), a
+run of crossings alone (``--out build/signoff_n_x``) passes.
+
+The IR drop is new: sign-off now counts the activity of the workload's back-to-back part,
+as the requirement's peak power asks, and the top's grid drops 1.84% there, against 1.76%
+at the workload's power. The worst nodes sit at lanes 6 and 0. The grid has not been
+changed for it in this round.
+
+The bench, coverage and mutant checks ran on the new RTL in a run of their own (``--only
+rtl,bench,coverage,mutants --out build/signoff_n_rtl``): bench 10 runs pass, lines 100%,
+mutants 30 of 30 caught (2 proved equivalent) and control mutants 17 of 20 (at least 70%).
+Its rtl group found no final database at the time and errored, and ran again in the run
+above, where it passes.
+
+What is left
+------------
+
+- C1: a lane trim that can also take out the tree stage's lane delay stages, and an
+  estimate of the fenced trees' routed lateness that holds from run to run (the port
+  registers are 106.4 ps off at SS).
+- C4: the 4 um gap between the counters and egress fences holds 74 of the 112 router
+  violations; it wants to be wider or closed.
+- C6: 54 slew misses at SS, all on spine repeater inputs, 0.41 ns at worst.
+- IR drop at the top, 1.84% against 1.76%.
+- ``make signoff`` from a clean checkout has not been run end to end.

@@ -16,7 +16,7 @@ latest build is run `srhv_n` (record `srhv_closure`, scripts and RTL of commit 2
 which has had a sign-off run of every check group except drc, bench, coverage and mutants,
 with its own output folder; bench, coverage and mutants passed on the same RTL in a run of
 their own, and drc was left out for time, so its last figure is still that of run
-`srhv_k_full`. Its groups' results are in `signoff/pending` as they finished; the run was still going at this commit for the groups not listed there. The project's own checks on its final netlists: four-state,
+`srhv_k_full`. Of the groups that finished before the run was stopped to land this commit, lock, size, structure, design, equivalence, rtl, gate-level simulation, placement, grid, macros, power, parasitics and corners pass, crossings passes in a run of its own after its test-mode entry was removed, and slack (setup -111.1 ps at SS, hold -46.4 ps), electrical (54 slew misses at SS) and IR drop (1.84% against 1.76% over the workload's back-to-back part) fail; lvs, routing, clocks, exceptions, constrained, sdc, levels and goals had not finished and have no figure from this run. The project's own checks on its final netlists: four-state,
 scan shift, scan capture and BIST pass; flat timing fails in the functional and capture
 modes (setup -143.2 ps at SS on `hdr_valid` to the ingress registers, hold -46.4 ps at SS
 and -29.4 ps at FF) and passes in shift; `check-targets` fails only on the clock arrival at
@@ -36,8 +36,8 @@ the specification (section RTL freeze).
 | placed cells | about 210,000 | about 168,000 projected (not met, see below) | runs `srhv_lane_place`, `srhv_spine` |
 | lane setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +16.6 ps, routed and extracted, every mode | lane sign-off, run `srhv_lane_signoff` |
 | lane hold at FF | 8 ps uncertainty | +8.0 ps | lane sign-off, run `srhv_lane_signoff` |
-| top setup at SS | as above | -143.2 ps flat with the lanes at SS (not met; `hdr_valid` to the ingress registers, whose clock came early), +49.5 ps at FF | run `srhv_n` (`srhv_closure`) |
-| top hold at FF | 8 ps uncertainty | -46.4 ps at SS and -29.4 ps at FF flat with the lanes (not met; `hdr_data` to the ingress registers, whose routed tree came late) | run `srhv_n` |
+| top setup at SS | as above | -111.1 ps, sign-off on the final database, 76 of 16,715 endpoints (not met; `hdr_valid` to the ingress registers, whose clock came early); flat with the lanes -143.2 ps at SS, +49.5 ps at FF | run `srhv_n` (`srhv_closure`) |
+| top hold at FF | 8 ps uncertainty | -29.4 ps, sign-off, 46 endpoints (not met; a return select bank's scan link into the result registers), -46.4 ps at SS; flat with the lanes the same | run `srhv_n` |
 | header input delay | 400 ps | in the SDC, sign-off `sdc` check passes | early sign-off |
 | result output delay | 450 ps | in the SDC, sign-off `sdc` check passes | early sign-off |
 | APB | 100 MHz, asynchronous, 5 ns each way | crossings bounded at 1.0 ns, sign-off `crossings` passes on the placed top | run `srhv_place` |
@@ -49,7 +49,7 @@ the specification (section RTL freeze).
 | SLVT share | at most 32% of cells | 9.1% (lane 6.7%, top 22.0%) | run `srhv_n` |
 | bumps | 50 um pitch, VDD and VSS checkerboard on M9 | built by the top's grid stage, 1,625 feed points | `signoff/srhv_bumps.toml` |
 | IR drop, lane | 0.8% of the 3% at 1.25 times peak power, so 0.64% at the workload's power | 0.21% (1.47 mV at 20.14 mW over the back-to-back part of the workload, each macro with 2.5 mW added) | lane sign-off on commit 7166956, map `runs/srhv_lane_ir.png` |
-| IR drop, top | 2.2% of the 3%, so 1.76% at the workload's power | 1.59% on VSS, 1.57% on VDD in run `srhv_k_full` over the whole workload run; not yet measured on run `srhv_n` over the back-to-back part | run `srhv_n`, map `runs/srhv_ir.png` |
+| IR drop, top | 2.2% of the 3%, so 1.76% at the workload's power | 1.84% on VSS, 1.83% on VDD (12.9 and 12.8 mV at TT) over the workload's back-to-back part (not met); 1.59% in run `srhv_k_full` over the whole run's average | run `srhv_n`, map `runs/srhv_ir.png` |
 
 ## Open items
 
@@ -77,7 +77,8 @@ Open:
 - Router violations: the ECO route left 112 (132 in run `srhv_l`), 74 of them in the 4 um
   gap between the counters and egress fences at y = 170 to 180 um. LVS, routing and DRC
   follow from them.
-- The sign-off figures of run `srhv_n` in `signoff/pending` replace those of run `srhv_k_full` group by group; a row that still names `srhv_k_full` has no newer figure.
+- The sign-off figures of run `srhv_n` in `signoff/pending` replace those of run `srhv_k_full` group by group; a row that still names `srhv_k_full` (lvs, drc, clocks, routing) has no newer figure.
+- IR drop at the top: with the activity of the workload's back-to-back part only, as the requirement's peak power asks, the grid's drop is 1.84% against 1.76% at the workload's power (the lane passes at 0.21%). The grid has not been changed for it yet.
 - The ECO stage routes the top's signal nets again, since the incremental global route did
   not end (record `srhv_closure`, class C8); the clock nets keep their wires.
 - The counters' scan links were not reordered after the tree; with the clock wires kept
