@@ -281,7 +281,7 @@ Sign-off of run srhv_n
 crossings,parasitics,electrical,corners,slack,placement,rtl,grid,power,ir,exceptions,clocks,
 macros,constrained,sdc,gatesim,levels,goals -j 12 --out build/signoff_n`` on commit
 20593b8, with drc left out for time and bench, coverage and mutants run before on the same
-RTL. It was stopped after 75 minutes, before lvs, routing, clocks, exceptions, constrained,
+RTL. It was stopped after 80 minutes, before lvs, routing, clocks, exceptions, constrained,
 sdc, levels and goals had ended, so those have no figure from this run. The groups that
 ended::
 
