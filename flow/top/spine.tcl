@@ -159,20 +159,56 @@ proc spine_repeaters {master_name band} {
   }
 
   # Each buffer goes on its net's row at its pins' x, and the legaliser then
-  # moves them off one another, the taps and the fences.
+  # moves them off one another and the taps. The fences at the ends of the
+  # spine cover part of the band: in run srhv_n the counters and egress fences
+  # (x = 441 to 509 um) lay over the last column's pins, the legaliser pushed
+  # those repeaters into the 4 um gap between the two fences and the port
+  # strip east of them, 74 of the ECO route's 112 violations lay in that gap,
+  # and the inputs of 54 of them (routed round the fences) broke the slew
+  # limit. So a column's repeaters stay out of any fence over the band: west
+  # of a fence in the column's east half, east of one in its west half. A
+  # repeater kept more than 20 um from its pins drives longer stubs and is a
+  # BUFx12f.
+  set fences {}
+  foreach region [$block getRegions] {
+    foreach fence_box [$region getBoundaries] {
+      if {[$fence_box yMax] > $bottom && [$fence_box yMin] < $bottom + 2 * $rows * $row_height} {
+        lappend fences [list [$fence_box xMin] [$fence_box xMax]]
+      }
+    }
+  }
+  set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set clear [expr {2 * $dbu}]
   set placed {}
+  set moved 0
   for {set column 0} {$column < $columns} {incr column} {
     set box [$lane_of([expr {2 * $column}]) getBBox]
-    set x_high [expr {[$box xMax] - $width}]
+    set x_low [$box xMin]
+    set x_high [expr {[$box xMax] - [$strong getWidth]}]
+    set middle_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    foreach fence $fences {
+      lassign $fence fence_low fence_high
+      if {$fence_high <= [$box xMin] || $fence_low >= [$box xMax]} continue
+      if {$fence_low > $middle_x} {
+        set x_high [expr {min($x_high, $fence_low - $clear - [$strong getWidth])}]
+      } else {
+        set x_low [expr {max($x_low, $fence_high + $clear)}]
+      }
+    }
     foreach entry $wanted($column) {
       lassign $entry pin_x buffer row
       set y [expr {$bottom + 2 * $row * $row_height}]
-      set x [expr {min($x_high, max([$box xMin], $pin_x - $width / 2))}]
+      set x [expr {min($x_high, max($x_low, $pin_x - $width / 2))}]
+      if {abs($x + $width / 2 - $pin_x) > 20 * $dbu} {
+        $buffer swapMaster $strong
+        incr moved
+      }
       $buffer setOrient $row_orient($y)
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       lappend placed $buffer
     }
   }
+  puts "spine repeaters: $moved kept over 20 um from their pins by a fence, as BUFx12f"
   return $placed
 }
