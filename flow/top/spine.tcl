@@ -185,15 +185,30 @@ proc spine_repeaters {master_name band} {
     set box [$lane_of([expr {2 * $column}]) getBBox]
     set x_low [$box xMin]
     set x_high [expr {[$box xMax] - [$strong getWidth]}]
-    set middle_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    foreach fence $fences {
+    # Fences that touch are one span; the repeaters take the wider side of it
+    # (run srhv_p first judged each fence by the column's middle, and put the
+    # last column's repeaters between the counters and egress fences' two
+    # limits, inside the counters fence, where 601 could not be placed).
+    set spans {}
+    foreach fence [lsort -integer -index 0 $fences] {
       lassign $fence fence_low fence_high
       if {$fence_high <= [$box xMin] || $fence_low >= [$box xMax]} continue
-      if {$fence_low > $middle_x} {
+      if {[llength $spans] && $fence_low <= [lindex $spans end 1]} {
+        lset spans end 1 [expr {max([lindex $spans end 1], $fence_high)}]
+      } else {
+        lappend spans [list $fence_low $fence_high]
+      }
+    }
+    foreach span $spans {
+      lassign $span fence_low fence_high
+      if {$fence_low - [$box xMin] >= [$box xMax] - $fence_high} {
         set x_high [expr {min($x_high, $fence_low - $clear - [$strong getWidth])}]
       } else {
         set x_low [expr {max($x_low, $fence_high + $clear)}]
       }
+    }
+    if {$x_low > $x_high} {
+      error "spine repeaters: no room beside the fences in column $column"
     }
     foreach entry $wanted($column) {
       lassign $entry pin_x buffer row
