@@ -185,15 +185,16 @@ proc spine_repeaters {master_name band} {
     set box [$lane_of([expr {2 * $column}]) getBBox]
     set x_low [$box xMin]
     set x_high [expr {[$box xMax] - [$strong getWidth]}]
-    # Fences that touch are one span; the repeaters take the wider side of it
-    # (run srhv_p first judged each fence by the column's middle, and put the
-    # last column's repeaters between the counters and egress fences' two
-    # limits, inside the counters fence, where 601 could not be placed).
+    # Fences less than 20 um apart are one span, so that no repeater goes into
+    # the gap between them; the repeaters take the wider side of it (run
+    # srhv_p first judged each fence by the column's middle, and put the last
+    # column's repeaters between the counters and egress fences' two limits,
+    # inside the counters fence, where 601 could not be placed).
     set spans {}
     foreach fence [lsort -integer -index 0 $fences] {
       lassign $fence fence_low fence_high
       if {$fence_high <= [$box xMin] || $fence_low >= [$box xMax]} continue
-      if {[llength $spans] && $fence_low <= [lindex $spans end 1]} {
+      if {[llength $spans] && $fence_low < [lindex $spans end 1] + 20 * $dbu} {
         lset spans end 1 [expr {max([lindex $spans end 1], $fence_high)}]
       } else {
         lappend spans [list $fence_low $fence_high]
