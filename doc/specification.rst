@@ -297,13 +297,9 @@ so that the bits leave the west end without crossing one another.
 
 The ingress register sits in a fence 16 um wide at the west end of the spine, and the
 egress register in another, 32 um wide, at the east end. The drop counters count the
-verdicts that leave the egress register, so their own fence, also 32 um wide, lies 8 um
+verdicts that leave the egress register, so their own fence, also 32 um wide, lies 4 um
 west of it. Sharing the egress fence, the counters had settled beside the ``res_*`` pins,
-where global routing then overflowed. The two fences lie over the last column's lane pins,
-so that column's spine repeaters stand west of both (as ``BUFx12f`` where that puts one
-more than 20 um from its pins), and the first column's east of the ingress fence; pushed
-out of the fences by the legaliser, they had filled a 4 um gap between the two east
-fences. The fences leave 12 um free along both edges of the
+where global routing then overflowed. The fences leave 12 um free along both edges of the
 spine, where the first and last columns' AND-OR gates sit beside the pins of lanes 0 and 1
 and of lanes 6 and 7. Flat
 synthesis gives the gates between registers no module name, so a gate joins a fence when
@@ -337,10 +333,7 @@ Power grid
 
 Bumps sit at 50 um pitch over the whole die in a checkerboard of VDD and VSS, and each
 lands on M9 straps. The top grid runs M9 (vertical), M8 and M7 and joins each lane on the
-lane's M6 straps. Each net has an M9 strap (1.6 um) every 5 um, an M8 strap (1.6 um) every
-5 um and an M7 strap (0.544 um) every 5.4 um, so that M7 meets each of a lane's M6 straps
-every 5.4 um: along those straps, which are 0.288 um wide, the lanes' current took the
-largest share of the top's drop. In the spine the M6 and M7 straps share tracks with the buses, where
+lane's M6 straps. In the spine the M6 and M7 straps share tracks with the buses, where
 the ingress and egress registers and the bus drivers draw the peak current. Sign-off feeds
 the grid at the bump footprints, never at every strap.
 

@@ -172,7 +172,42 @@ estimate_parasitics -placement
 # earlier clock, and gets BUFx2 stages for a later one.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
-source [file join [file dirname [info script]] ports.tcl]
+
+proc is_clock_buffer {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The clock pin that moves a register's arrival: its clock gate's, if any
+proc clock_handle {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return $iterm
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst findITerm CLK]
+    }
+    if {![is_clock_buffer $inst]} {
+      return $iterm
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
 
 # Mean over at most 64 of the group's clock pins, evenly spread
 proc group_arrival {pins corner} {
@@ -309,6 +344,49 @@ proc align_group {label handle pins target tolerance corner} {
     [group_arrival $pins [expr {$corner eq "fast" ? "slow" : "fast"}]] [expr {$corner eq "fast" ? "slow" : "fast"}]]
 }
 
+# Registers reached from the named ports through logic alone (in), or that
+# reach them (out), grouped by handle
+proc port_groups {pattern direction} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  set seen {}
+  set registers {}
+  for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {$direction eq "in" ? [$iterm isOutputSignal] : ![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $seen [$inst getName]] || [[$inst getMaster] isBlock]} continue
+        dict set seen [$inst getName] 1
+        if {[string match ICG* [[$inst getMaster] getName]]} continue
+        if {[$inst findITerm CLK] ne "NULL"} {
+          lappend registers $inst
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {[$other getNet] eq "NULL" || [[$other getNet] getSigType] ne "SIGNAL"} continue
+          if {$direction eq "in" ? [$other isOutputSignal] : [$other isInputSignal]} {
+            lappend next [$other getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  set groups {}
+  foreach inst $registers {
+    set clock [$inst findITerm CLK]
+    dict lappend groups [clock_handle $clock] [sta_pin $clock]
+  }
+  return $groups
+}
+
 #
 # Offsets set at FF double at SS. The result registers, aimed 18 ps late at
 # FF, came to 37 ps late at SS placed and up to 86 ps routed (sign-off, at
@@ -326,14 +404,10 @@ proc align_group {label handle pins target tolerance corner} {
 # those (a higher one moves the lane trunk and the select registers as much as
 # the fenced trees), since the error lies in the routed detours of the two
 # fenced trees. So the aims carry the measured offsets from the mean: the
-# result registers 21.4 ps more than the mean at SS, and the ECO stage trims
-# the lanes again on the extracted tree. The lanes were aimed 42.9 ps after the
-# mean as well in run srhv_n, where the trunk came later routed too: the ECO
-# read every lane 40 to 60 ps after the mean (aimed at 57 ps after it, with a
-# stage's overshoot), so the lane trunk and the mean move alike, and the lanes
-# are now aimed at the mean.
+# result registers 21.4 ps more than the mean at SS, the lanes 42.9 ps less,
+# and the ECO stage trims the lanes again on the extracted tree.
 set result_routed_late 21.4
-set lane_routed_early 0.0
+set lane_routed_early 42.9
 for {set pass 0} {$pass < 2} {incr pass} {
   set mean_fast [mean_clock_arrival clk fast]
   set mean_slow [mean_clock_arrival clk slow]

@@ -99,19 +99,14 @@ source $::env(TOP_PLATFORM_DIR)/openRoad/make_tracks.tcl
 set dbu [$block getDbUnitsPerMicron]
 set spine_low [expr {$inset + $lane_height}]
 #
-# The counters have a fence of their own, 8 um west of the egress fence.
-# Sharing it, they settled in its north half in run srhv_m, beside the res_*
-# pins, and global routing overflowed by 11,996 at x = 460 to 515 um (2,499 in
-# the 20 um square at x = 480, y = 160), where the fence's cells reached 60% of
-# the area. A 4 um gap between the two (run srhv_n) filled with the spine
-# repeaters and repair buffers that the fences pushed out, and held 74 of the
-# ECO route's 112 violations; the spine repeaters now stay west of both
-# fences. With no gap (run srhv_p), the placer left 165 free cells inside the
-# two fences, over 27 um from a free row, and legalisation failed.
+# The counters have a fence of their own, 4 um west of the egress fence. Sharing
+# it, they settled in its north half in run srhv_m, beside the res_* pins, and
+# global routing overflowed by 11,996 at x = 460 to 515 um (2,499 in the 20 um
+# square at x = 480, y = 160), where the fence's cells reached 60% of the area.
 set fences [list \
   ingress 6.0 16.0 12.0 {u_ingress.lane_data* u_ingress.lane_meta* u_ingress.u_window_gate*} \
   egress [expr {$die_width - 6.0 - 32.0}] 32.0 12.0 {u_return.res_result* u_return.res_valid* u_return.u_egress_gate*} \
-  counters [expr {$die_width - 6.0 - 32.0 - 8.0 - 32.0}] 32.0 12.0 {u_counters.*}]
+  counters [expr {$die_width - 6.0 - 32.0 - 4.0 - 32.0}] 32.0 12.0 {u_counters.*}]
 foreach {name left fence_width margin patterns} $fences {
   set margin [expr {ceil($margin / $row) * $row}]
   set fence_low [expr {round(($spine_low + $margin) * $dbu)}]

@@ -17,16 +17,8 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # Upper grid
 # M9 alternates VDD and VSS every 2.5 um, so that any 16 um bump pad covers
 # straps of both nets wherever the bump array lands.
-# M7 and M8 carry each net every 5.4 and 5 um. At 10.8 and 10 um (run srhv_n)
-# sign-off read 1.83% of drop over the workload's back-to-back part, against
-# 1.76. Read again on that run's final database with one layer's resistance
-# cut at a time: M6 a tenth 1.08%, M8 half 1.56%, M8 a tenth 1.19%, M7 a tenth
-# 1.56%, M9 a tenth 1.47%, V6 to V8 a tenth 1.71%, M1, M2 and M5 a tenth
-# 1.81%. The lanes' M6 supply straps, which M7 joins at each crossing, take the
-# most, so M7 crosses them twice as often; M8, which nothing else uses, is
-# doubled too.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.9 -pitch 5.0 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.9 -pitch 5.0 -offset 1.0
 
 add_pdn_connect -grid top -layers {M1 M2}

@@ -11,11 +11,7 @@ remove_buffers
 
 source [file join [file dirname [info script]] spine.tcl]
 set spine_buffers [spine_repeaters BUFx6f_ASAP7_75t_L 0.6]
-# The scan stage's rough placement leaves some free cells inside the fences'
-# outlines; with the counters fence abutting the egress fence (run srhv_p),
-# 166 inverters lay more than the default 27 um from any free row, and the
-# legaliser failed (DPL-0036).
-detailed_placement -max_displacement {80 80}
+detailed_placement
 foreach buffer $spine_buffers {
   $buffer setPlacementStatus FIRM
 }

@@ -159,72 +159,20 @@ proc spine_repeaters {master_name band} {
   }
 
   # Each buffer goes on its net's row at its pins' x, and the legaliser then
-  # moves them off one another and the taps. The fences at the ends of the
-  # spine cover part of the band: in run srhv_n the counters and egress fences
-  # (x = 441 to 509 um) lay over the last column's pins, the legaliser pushed
-  # those repeaters into the 4 um gap between the two fences and the port
-  # strip east of them, 74 of the ECO route's 112 violations lay in that gap,
-  # and the inputs of 54 of them (routed round the fences) broke the slew
-  # limit. So a column's repeaters stay out of any fence over the band: west
-  # of a fence in the column's east half, east of one in its west half. A
-  # repeater kept more than 20 um from its pins drives longer stubs and is a
-  # BUFx12f.
-  set fences {}
-  foreach region [$block getRegions] {
-    foreach fence_box [$region getBoundaries] {
-      if {[$fence_box yMax] > $bottom && [$fence_box yMin] < $bottom + 2 * $rows * $row_height} {
-        lappend fences [list [$fence_box xMin] [$fence_box xMax]]
-      }
-    }
-  }
-  set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-  set clear [expr {2 * $dbu}]
+  # moves them off one another, the taps and the fences.
   set placed {}
-  set moved 0
   for {set column 0} {$column < $columns} {incr column} {
     set box [$lane_of([expr {2 * $column}]) getBBox]
-    set x_low [$box xMin]
-    set x_high [expr {[$box xMax] - [$strong getWidth]}]
-    # Fences less than 20 um apart are one span, so that no repeater goes into
-    # the gap between them; the repeaters take the wider side of it (run
-    # srhv_p first judged each fence by the column's middle, and put the last
-    # column's repeaters between the counters and egress fences' two limits,
-    # inside the counters fence, where 601 could not be placed).
-    set spans {}
-    foreach fence [lsort -integer -index 0 $fences] {
-      lassign $fence fence_low fence_high
-      if {$fence_high <= [$box xMin] || $fence_low >= [$box xMax]} continue
-      if {[llength $spans] && $fence_low < [lindex $spans end 1] + 20 * $dbu} {
-        lset spans end 1 [expr {max([lindex $spans end 1], $fence_high)}]
-      } else {
-        lappend spans [list $fence_low $fence_high]
-      }
-    }
-    foreach span $spans {
-      lassign $span fence_low fence_high
-      if {$fence_low - [$box xMin] >= [$box xMax] - $fence_high} {
-        set x_high [expr {min($x_high, $fence_low - $clear - [$strong getWidth])}]
-      } else {
-        set x_low [expr {max($x_low, $fence_high + $clear)}]
-      }
-    }
-    if {$x_low > $x_high} {
-      error "spine repeaters: no room beside the fences in column $column"
-    }
+    set x_high [expr {[$box xMax] - $width}]
     foreach entry $wanted($column) {
       lassign $entry pin_x buffer row
       set y [expr {$bottom + 2 * $row * $row_height}]
-      set x [expr {min($x_high, max($x_low, $pin_x - $width / 2))}]
-      if {abs($x + $width / 2 - $pin_x) > 20 * $dbu} {
-        $buffer swapMaster $strong
-        incr moved
-      }
+      set x [expr {min($x_high, max([$box xMin], $pin_x - $width / 2))}]
       $buffer setOrient $row_orient($y)
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       lappend placed $buffer
     }
   }
-  puts "spine repeaters: $moved kept over 20 um from their pins by a fence, as BUFx12f"
   return $placed
 }
