@@ -67,7 +67,9 @@ TOP_GRT_HASH := $(call top_hash,flow/top/grt.tcl,$(TOP_CTS_HASH))
 TOP_DRT_HASH := $(call top_hash,flow/top/drt.tcl,$(TOP_GRT_HASH))
 TOP_SPEF_HASH := $(call top_hash,flow/top/spef.tcl,$(TOP_DRT_HASH))
 TOP_ECO_HASH := $(call top_hash,flow/top/eco.tcl flow/top/ports.tcl,$(TOP_SPEF_HASH))
-TOP_FINAL_HASH := $(call top_hash,flow/top/final.tcl,$(TOP_ECO_HASH))
+TOP_PATCH_RC_HASH := $(call top_hash,flow/top/patch_rc.tcl flow/top/spef.tcl,$(TOP_ECO_HASH))
+TOP_PATCH_HASH := $(call top_hash,flow/top/patch.tcl flow/top/ports.tcl constraints/srhv_func.sdc,$(TOP_PATCH_RC_HASH))
+TOP_FINAL_HASH := $(call top_hash,flow/top/final.tcl,$(TOP_PATCH_HASH))
 TOP_LANE_GDS_HASH := $(call top_hash,$(LANE_GDS),)
 TOP_GDS_HASH := $(call top_hash,flow/top/gds.tcl,$(TOP_FINAL_HASH) $(TOP_LANE_GDS_HASH))
 
@@ -136,7 +138,12 @@ $(eval $(call top_stage,drt,$(TOP_DRT_HASH),$(TOP_STAMPS)/grt.$(TOP_GRT_HASH),5_
 $(eval $(call top_stage,spef,$(TOP_SPEF_HASH),$(TOP_STAMPS)/drt.$(TOP_DRT_HASH),5_2_route.odb,5_2_route_rc.spef))
 $(TOP_STAMPS)/eco.$(TOP_ECO_HASH): export TOP_SPEF = $(TOP_BUILD)/5_2_route_rc.spef
 $(eval $(call top_stage,eco,$(TOP_ECO_HASH),$(TOP_STAMPS)/spef.$(TOP_SPEF_HASH),5_2_route.odb,5_3_eco.odb))
-$(eval $(call top_stage,final,$(TOP_FINAL_HASH),$(TOP_STAMPS)/eco.$(TOP_ECO_HASH),5_3_eco.odb,6_final.odb))
+# The patch fixes the last misses on the ECO's extracted parasitics and routes
+# the changed nets again.
+$(eval $(call top_stage,patch_rc,$(TOP_PATCH_RC_HASH),$(TOP_STAMPS)/eco.$(TOP_ECO_HASH),5_3_eco.odb,5_3_eco_rc.spef))
+$(TOP_STAMPS)/patch.$(TOP_PATCH_HASH): export TOP_SPEF = $(TOP_BUILD)/5_3_eco_rc.spef
+$(eval $(call top_stage,patch,$(TOP_PATCH_HASH),$(TOP_STAMPS)/patch_rc.$(TOP_PATCH_RC_HASH),5_3_eco.odb,5_4_patch.odb))
+$(eval $(call top_stage,final,$(TOP_FINAL_HASH),$(TOP_STAMPS)/patch.$(TOP_PATCH_HASH),5_4_patch.odb,6_final.odb))
 
 # GDS, with the lane's own GDS copied when its content changes
 $(TOP_STAMPS)/lane_gds.$(TOP_LANE_GDS_HASH): $(call top_stale,$(TOP_LANE_GDS))

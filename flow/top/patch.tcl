@@ -1,0 +1,258 @@
+# Patch of the routed top after the ECO
+#
+# The ECO routes the top's signal nets again, and sign-off then finds the
+# last few misses on the new wires: in run srhv_n2, setup -32.1 ps at SS on
+# hdr_valid to u_ingress.lane_valid[0] (28 endpoints), hold -1.3 ps at FF on
+# one scan link, 22 spine repeater inputs over the slew limit, and an IR drop
+# of 1.83% against 1.76. This stage fixes them on the ECO's extracted
+# parasitics, with the functional mode's constraints as sign-off reads them,
+# and routes again only the nets that changed.
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] ports.tcl]
+read_timing_views
+read_db $::env(TOP_IN)
+# Sign-off's functional mode: the flow SDC bounds the resets in every mode.
+read_sdc constraints/srhv_func.sdc
+set_top_rc
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(TOP_SPEF)
+read_spef -corner fast $::env(TOP_SPEF)
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+set reports $::env(TOP_BUILD)/reports
+proc patch_summary {label} {
+  puts [format "patch: %s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+patch_summary "routed top"
+report_checks -path_delay max -corner slow -group_path_count 10 -digits 1 > $reports/5_4_patch_before_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $reports/5_4_patch_before_hold.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/5_4_patch_before_electrical.rpt
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+remove_fillers
+# The route stage's layer adjustments, as in the ECO
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.20
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.10
+global_route -start_incremental
+
+# Port registers
+# The ECO brought every group to within 25 ps before the mean at SS; routed,
+# u_ingress.lane_valid[0] stayed 22 ps before it, and hdr_valid to it missed
+# setup. Here a group more than 10 ps before the mean gets a BUFx2 stage more.
+source /opt/signoff/sdc.tcl
+proc patch_clock_arrival {pin corner} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {[dict get $times clk $corner] * 1e12}]
+}
+proc patch_group_arrival {pins corner} {
+  set step [expr {max(1, [llength $pins] / 64)}]
+  set sum 0.0
+  set count 0
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    set sum [expr {$sum + [patch_clock_arrival [lindex $pins $index] $corner]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+set mean_slow [mean_clock_arrival clk slow]
+set port_stages 0
+foreach {pattern direction} {hdr_* in res_* out} {
+  dict for {handle pins} [port_groups $pattern $direction] {
+    set slow [patch_group_arrival $pins slow]
+    set added 0.0
+    set stages 0
+    while {$slow + $added < $mean_slow - 10.0 && $stages < 3} {
+      set name [regsub -all {[^A-Za-z0-9_]} [[$handle getInst] getName] _]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [sta_pin $handle] \
+        -buffer_name ${name}_clk_patch_$stages -net_name ${name}_clk_patch_net_$stages
+      set stage [[net_driver [$handle getNet]] getInst]
+      if {![string match ${name}_clk_patch_* [$stage getName]]} {
+        error "insert_buffer made no ${name}_clk_patch_$stages"
+      }
+      $stage setLocation {*}[[$handle getInst] getLocation]
+      $stage setPlacementStatus PLACED
+      set added [expr {$added + [patch_clock_arrival [get_pins [$stage getName]/Y] slow] \
+        - [patch_clock_arrival [get_pins [$stage getName]/A] slow]}]
+      incr stages
+      incr port_stages
+    }
+    if {$stages} {
+      puts [format "patch: port registers %s (%s), %d pins: %.1f ps at SS (mean %.1f), %d stages, %+.1f ps" \
+        [[$handle getInst] getName] $direction [llength $pins] $slow $mean_slow $stages $added]
+    }
+  }
+}
+puts "patch: $port_stages port register clock stages"
+
+# Slew on the routed wires, buffered with BUFx4f and up as in the ECO
+set_dont_use {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}
+repair_design -slew_margin 10 -cap_margin 10
+unset_dont_use {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL}
+repair_timing -setup -setup_margin 5 -repair_tns 100
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 5
+patch_summary "after repair, changed nets estimated"
+
+# New and resized cells are legalised around the rest, which stays put.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] \
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Only the nets with a new, moved or resized cell lose their wires.
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set rerouted 0
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "patch: $changed cells new, moved or resized; $rerouted nets routed again"
+
+# Grid
+# Static drop is 1.83% on VDD and 1.84% on VSS (run srhv_n2), at most 1.76.
+# Read on run srhv_n's final database with M8's resistance halved, it was
+# 1.56%. M8 carries nothing else, so a strap of the other net goes into each
+# gap between the 10 um pairs, with the grid's own via arrays at every
+# crossing with an M7 or M9 strap of its net; each net then has two M8 straps
+# per 10 um. A grid whose M8 gaps are narrower than a strap and its two
+# spacings is left as it is.
+proc add_m8_straps {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set m8 [[ord::get_db_tech] findLayer M8]
+  set added 0
+  set vias 0
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    foreach layer {M7 M8 M9} {
+      set straps($name,$layer) {}
+    }
+    set via($name,M7) ""
+    set via($name,M8) ""
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set block_via [$box getBlockVia]
+          if {$block_via eq "NULL"} continue
+          set bottom [[$block_via getBottomLayer] getName]
+          if {[info exists via($name,$bottom)] && $via($name,$bottom) eq ""} {
+            set via($name,$bottom) $block_via
+          }
+          continue
+        }
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [lsearch {M7 M8 M9} [$layer getName]] < 0} continue
+        lappend straps($name,[$layer getName]) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {$via($name,M7) eq "" || $via($name,M8) eq "" || ![llength $straps($name,M8)]} {
+      error "grid: $name has no M8 straps or no M7-M8 or M8-M9 via array"
+    }
+    set swire_of($name) [lindex [$net getSWires] 0]
+  }
+  lassign [lindex $straps(VDD,M8) 0] x_low y_low x_high y_high
+  set width [expr {$y_high - $y_low}]
+  set existing {}
+  foreach name {VDD VSS} {
+    foreach strap $straps($name,M8) {
+      lappend existing [list [lindex $strap 1] [lindex $strap 3] $name]
+    }
+  }
+  set existing [lsort -integer -index 0 $existing]
+  set spacing [expr {round(0.9 * $dbu)}]
+  for {set index 0} {$index < [llength $existing] - 1} {incr index} {
+    lassign [lindex $existing $index] low0 high0 name0
+    lassign [lindex $existing [expr {$index + 1}]] low1 high1 name1
+    set gap [expr {$low1 - $high0}]
+    if {$gap < $width + 2 * $spacing} continue
+    # The new strap takes the net of the strap below the gap, so that the
+    # straps run in pairs: VDD, VDD, VSS, VSS, VDD, ...
+    set name $name0
+    set y0 [expr {$high0 + ($gap - $width) / 2}]
+    set y1 [expr {$y0 + $width}]
+    odb::dbSBox_create $swire_of($name) $m8 $x_low $y0 $x_high $y1 STRIPE
+    incr added
+    set y_middle [expr {($y0 + $y1) / 2}]
+    foreach {layer bottom} {M9 M8 M7 M7} {
+      foreach strap $straps($name,$layer) {
+        lassign $strap sx0 sy0 sx1 sy1
+        if {$sy0 > $y0 || $sy1 < $y1 || $sx1 <= $x_low || $sx0 >= $x_high} continue
+        odb::dbSBox_create $swire_of($name) $via($name,$bottom) [expr {($sx0 + $sx1) / 2}] $y_middle STRIPE
+        incr vias
+      }
+    }
+  }
+  puts "grid: $added M8 straps added, with $vias via arrays"
+}
+add_m8_straps
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+global_route -end_incremental -congestion_report_file $reports/5_4_patch_congestion.rpt -verbose
+
+detailed_route \
+  -output_drc $reports/5_4_patch_drc.rpt \
+  -droute_end_iter 16 \
+  -verbose 1
+
+set violations 0
+if {[file exists $reports/5_4_patch_drc.rpt]} {
+  set report [open $reports/5_4_patch_drc.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "violation type*" $line]} {
+      incr violations
+    }
+  }
+  close $report
+}
+puts "patch route: $violations violations left"
+if {$violations} {
+  utl::warn FLW 821 "the patch route left $violations violations, see reports/5_4_patch_drc.rpt"
+}
+if {![design_is_routed]} {
+  utl::error FLW 822 "the patch left nets without wires"
+}
+
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+
+write_db $::env(TOP_OUT)
