@@ -3,8 +3,9 @@
 # The ECO routes the top's signal nets again, and sign-off then finds the
 # last few misses on the new wires: in run srhv_n2, setup -32.1 ps at SS on
 # hdr_valid to u_ingress.lane_valid[0] (28 endpoints), hold -1.3 ps at FF on
-# one scan link, 22 spine repeater inputs over the slew limit, and an IR drop
-# of 1.83% against 1.76. This stage fixes them on the ECO's extracted
+# one scan link, 22 spine repeater inputs over the slew limit, 40 register
+# clock pins over the clock slew limit at TT, one port register 58.7 ps after
+# the mean, and an IR drop of 1.83% against 1.76. This stage fixes them on the ECO's extracted
 # parasitics, with the functional mode's constraints as sign-off reads them,
 # and routes again only the nets that changed.
 set ::clock_tree_built 1
@@ -69,6 +70,8 @@ proc patch_group_arrival {pins corner} {
   return [expr {$sum / $count}]
 }
 set mean_slow [mean_clock_arrival clk slow]
+# Nets whose pins changed without a cell of theirs changing master or place
+set rewired {}
 set port_stages 0
 foreach {pattern direction} {hdr_* in res_* out} {
   dict for {handle pins} [port_groups $pattern $direction] {
@@ -97,6 +100,154 @@ foreach {pattern direction} {hdr_* in res_* out} {
   }
 }
 puts "patch: $port_stages port register clock stages"
+
+# Late gated trees
+# In run srhv_n2 one port register, u_counters.g_counter[10].count[15], came
+# 58.7 ps after the mean at SS (at most 50). A clock gate any of whose
+# registers comes more than 45 ps after the mean at SS has its clock pin moved
+# one buffer up its branch, and back if that does not make it earlier.
+proc gated_registers {gate} {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_clock_buffer $inst]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        } elseif {[[$inst getMaster] isSequential]} {
+          lappend found [sta_pin $iterm]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+set moved_gates 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set pins [gated_registers $gate]
+  if {![llength $pins]} continue
+  set latest -1e9
+  foreach pin $pins {
+    set latest [expr {max($latest, [patch_clock_arrival $pin slow])}]
+  }
+  if {$latest <= $mean_slow + 45.0} continue
+  set handle [$gate findITerm CLK]
+  set old [$handle getNet]
+  set driver [net_driver $old]
+  if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} continue
+  set up [[[$driver getInst] findITerm A] getNet]
+  set before_arrival [patch_clock_arrival [sta_pin $handle] slow]
+  $handle disconnect
+  $handle connect $up
+  set after_arrival [patch_clock_arrival [sta_pin $handle] slow]
+  if {$after_arrival >= $before_arrival} {
+    $handle disconnect
+    $handle connect $old
+    set verdict "left"
+  } else {
+    dict set rewired [$up getName] 1
+    # A buffer left with no load goes.
+    if {[llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $old
+    } else {
+      dict set rewired [$old getName] 1
+    }
+    incr moved_gates
+    set verdict "moved up"
+  }
+  puts [format "patch: clock gate %s: latest register %.1f ps at SS (mean %.1f), gate clock %.1f -> %.1f ps, %s" \
+    [$gate getName] $latest $mean_slow $before_arrival $after_arrival $verdict]
+}
+puts "patch: $moved_gates clock gates moved up"
+
+# Clock leaves
+# Sign-off holds every register clock pin to 60 ps of slew at TT. In run
+# srhv_n2, 40 pins on seven leaf nets of the register tree (the return select
+# banks' and the command registers') read up to 102.9 ps there, on leaf wires
+# that the tree stage had judged with M5's resistance; the ECO no longer runs
+# repair_clock_nets, which had split the lane trunk. Here a leaf net (a clock
+# buffer driving register clock pins alone) whose worst sink reads over 60 ps
+# at SS gets a twin of its driver, fed from the driver's own input net and
+# placed among the half of the sinks farther from the driver, which move to
+# the twin. Both halves then see about half the wire and load.
+proc clock_leaf_split {} {
+  global rewired
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+        set leaf 0
+        break
+      }
+      lappend sinks $iterm
+    }
+    if {$leaf && [llength $sinks] >= 2} {
+      lappend leaves [list $net $driver $sinks]
+    }
+  }
+  set split 0
+  foreach leaf $leaves {
+    lassign $leaf net driver sinks
+    set worst 0.0
+    foreach iterm $sinks {
+      set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+    }
+    if {$worst <= 60.0} continue
+    set inst [$driver getInst]
+    lassign [$inst getLocation] driver_x driver_y
+    set ranked {}
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm]
+    }
+    set far [lrange [lsort -integer -index 0 $ranked] [expr {[llength $ranked] / 2}] end]
+    set sum_x 0
+    set sum_y 0
+    foreach entry $far {
+      lassign [[[lindex $entry 1] getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set name [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
+    set twin [odb::dbInst_create $block [$inst getMaster] ${name}_twin]
+    set twin_net [odb::dbNet_create $block ${name}_twin_net]
+    $twin_net setSigType CLOCK
+    set input [[$inst findITerm A] getNet]
+    [$twin findITerm A] connect $input
+    [$twin findITerm Y] connect $twin_net
+    foreach entry $far {
+      set iterm [lindex $entry 1]
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $twin setPlacementStatus PLACED
+    dict set rewired [$net getName] 1
+    dict set rewired [$input getName] 1
+    puts [format "patch: clock leaf %s: %d sinks, worst slew %.1f ps at SS; %d moved to %s" \
+      [$net getName] [llength $sinks] $worst [llength $far] [$twin getName]]
+    incr split
+  }
+  return $split
+}
+puts "patch: [clock_leaf_split] clock leaves split"
 
 # Slew on the routed wires, buffered with BUFx4f and up as in the ECO
 set_dont_use {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}
@@ -135,6 +286,12 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
     }
+  }
+}
+dict for {name unused} $rewired {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
   }
 }
 set rerouted 0
