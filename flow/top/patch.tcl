@@ -7,7 +7,8 @@
 # clock pins over the clock slew limit at TT, one port register 58.7 ps after
 # the mean, and an IR drop of 1.83% against 1.76. This stage fixes them on the ECO's extracted
 # parasitics, with the functional mode's constraints as sign-off reads them,
-# and routes again only the nets that changed.
+# and routes the signal nets again from their guides (global routing again
+# only the nets that changed).
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] ports.tcl]
@@ -103,15 +104,19 @@ puts "patch: $port_stages port register clock stages"
 
 # Late gated trees
 # In run srhv_n2 one port register, u_counters.g_counter[10].count[15], came
-# 58.7 ps after the mean at SS (at most 50). A clock gate any of whose
-# registers comes more than 45 ps after the mean at SS has its clock pin moved
+# 58.7 ps after the mean at SS (at most 50). A clock gate any of whose leaf
+# drivers comes more than 40 ps after the mean at SS has its clock pin moved
 # one buffer up its branch, and back if that does not make it earlier.
-proc gated_registers {gate} {
+# The gate's tree is judged at its leaf drivers' outputs (and at any register
+# that the gate drives itself): one arrival a leaf, in place of one a register.
+proc gated_leaves {gate} {
   set found {}
   set nets [list [[$gate findITerm GCLK] getNet]]
   while {[llength $nets]} {
     set next {}
     foreach net $nets {
+      set driver [net_driver $net]
+      set registers 0
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
@@ -121,8 +126,14 @@ proc gated_registers {gate} {
             lappend next $output
           }
         } elseif {[[$inst getMaster] isSequential]} {
-          lappend found [sta_pin $iterm]
+          incr registers
+          if {[[$driver getInst] eq $gate]} {
+            lappend found [sta_pin $iterm]
+          }
         }
+      }
+      if {$registers && [[$driver getInst] ne $gate]} {
+        lappend found [sta_pin $driver]
       }
     }
     set nets $next
@@ -132,13 +143,14 @@ proc gated_registers {gate} {
 set moved_gates 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
-  set pins [gated_registers $gate]
+  set pins [gated_leaves $gate]
   if {![llength $pins]} continue
   set latest -1e9
   foreach pin $pins {
     set latest [expr {max($latest, [patch_clock_arrival $pin slow])}]
   }
-  if {$latest <= $mean_slow + 45.0} continue
+  # A leaf's registers come a few ps after its driver's output.
+  if {$latest <= $mean_slow + 40.0} continue
   set handle [$gate findITerm CLK]
   set old [$handle getNet]
   set driver [net_driver $old]
@@ -164,7 +176,7 @@ foreach gate [$block getInsts] {
     incr moved_gates
     set verdict "moved up"
   }
-  puts [format "patch: clock gate %s: latest register %.1f ps at SS (mean %.1f), gate clock %.1f -> %.1f ps, %s" \
+  puts [format "patch: clock gate %s: latest leaf %.1f ps at SS (mean %.1f), gate clock %.1f -> %.1f ps, %s" \
     [$gate getName] $latest $mean_slow $before_arrival $after_arrival $verdict]
 }
 puts "patch: $moved_gates clock gates moved up"
@@ -274,7 +286,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Only the nets with a new, moved or resized cell lose their wires.
+# The nets with a new, moved or resized cell lose their wires and guides.
 set touched {}
 set changed 0
 foreach inst [$block getInsts] {
@@ -384,6 +396,19 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 global_route -end_incremental -congestion_report_file $reports/5_4_patch_congestion.rpt -verbose
+
+# The detailed router then works from the guides on every signal net, and
+# the clock nets that nothing touched keep their wires. Routing the changed
+# nets alone (run srhv_n3) stopped seven minutes into the first pass with
+# DRT-1231 on u_return.res_result[125]/SE, a pin whose access the untouched
+# wires around it had taken.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
+}
+puts "patch: wires of $cleared more signal nets removed for the detailed router"
 
 detailed_route \
   -output_drc $reports/5_4_patch_drc.rpt \
