@@ -111,11 +111,16 @@ puts "patch: $port_stages port register clock stages"
 # that the gate drives itself): one arrival a leaf, in place of one a register.
 proc gated_leaves {gate} {
   set found {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL"} {
+    return {}
+  }
+  set nets [list $output]
   while {[llength $nets]} {
     set next {}
     foreach net $nets {
       set driver [net_driver $net]
+      if {$driver eq "NULL"} continue
       set registers 0
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
@@ -127,12 +132,12 @@ proc gated_leaves {gate} {
           }
         } elseif {[[$inst getMaster] isSequential]} {
           incr registers
-          if {[[$driver getInst] eq $gate]} {
+          if {[$driver getInst] eq $gate} {
             lappend found [sta_pin $iterm]
           }
         }
       }
-      if {$registers && [[$driver getInst] ne $gate]} {
+      if {$registers && [$driver getInst] ne $gate} {
         lappend found [sta_pin $driver]
       }
     }
@@ -153,6 +158,7 @@ foreach gate [$block getInsts] {
   if {$latest <= $mean_slow + 40.0} continue
   set handle [$gate findITerm CLK]
   set old [$handle getNet]
+  if {$old eq "NULL"} continue
   set driver [net_driver $old]
   if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} continue
   set up [[[$driver getInst] findITerm A] getNet]
