@@ -150,10 +150,17 @@ foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
   set pins [gated_leaves $gate]
   if {![llength $pins]} continue
+  # Gates of the APB clock have no clk arrival, and are left.
   set latest -1e9
+  set timed 1
   foreach pin $pins {
-    set latest [expr {max($latest, [patch_clock_arrival $pin slow])}]
+    if {[catch {patch_clock_arrival $pin slow} arrival]} {
+      set timed 0
+      break
+    }
+    set latest [expr {max($latest, $arrival)}]
   }
+  if {!$timed} continue
   # A leaf's registers come a few ps after its driver's output.
   if {$latest <= $mean_slow + 40.0} continue
   set handle [$gate findITerm CLK]
@@ -162,10 +169,12 @@ foreach gate [$block getInsts] {
   set driver [net_driver $old]
   if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} continue
   set up [[[$driver getInst] findITerm A] getNet]
-  set before_arrival [patch_clock_arrival [sta_pin $handle] slow]
+  if {[catch {patch_clock_arrival [sta_pin $handle] slow} before_arrival]} continue
   $handle disconnect
   $handle connect $up
-  set after_arrival [patch_clock_arrival [sta_pin $handle] slow]
+  if {[catch {patch_clock_arrival [sta_pin $handle] slow} after_arrival]} {
+    set after_arrival 1e9
+  }
   if {$after_arrival >= $before_arrival} {
     $handle disconnect
     $handle connect $old
