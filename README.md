@@ -11,20 +11,25 @@ ASAP7 at 1.0 GHz as eight hardened lanes of three SRAM macros each under one top
 
 **Status: not signed off.** The lane partition has a whole sign-off run with SIGNOFF PASS on
 commit 7166956 (28 passed, power over the workload's back-to-back part), recorded in
-`runs/signoff.csv`. The top comes from `make top-gds` to a final database and GDS. Its
-latest build is run `srhv_n` (record `srhv_closure`, scripts and RTL of commit 20593b8),
-which has had a sign-off run of every check group except drc, bench, coverage and mutants,
-with its own output folder; bench, coverage and mutants passed on the same RTL in a run of
-their own, and drc was left out for time, so its last figure is still that of run
-`srhv_k_full`. Of the groups that finished before the run was stopped to land this commit, lock, size, structure, design, equivalence, rtl, gate-level simulation, placement, grid, macros, power, parasitics and corners pass, crossings passes in a run of its own after its test-mode entry was removed, and slack (setup -111.1 ps at SS, hold -46.4 ps), electrical (54 slew misses at SS) and IR drop (1.84% against 1.76% over the workload's back-to-back part) fail; lvs, routing, clocks, exceptions, constrained, sdc, levels and goals had not finished and have no figure from this run. The project's own checks on its final netlists: four-state,
-scan shift, scan capture and BIST pass; flat timing fails in the functional and capture
-modes (setup -143.2 ps at SS on `hdr_valid` to the ingress registers, hold -46.4 ps at SS
-and -29.4 ps at FF) and passes in shift; `check-targets` fails only on the clock arrival at
-the port registers (106.4 ps off the mean at SS), and the layer rule now passes. Every
-open item is in `signoff/pending` with its figure. The figures below come from commit
-20593b8 (runs `srhv_n` and the lane's sign-off) unless the table names another run. The
-RTL was frozen at 93d7ee2, and two changes have been made since, each with its reason in
-the specification (section RTL freeze).
+`runs/signoff.csv`. The top comes from `make top-gds` to a final database and GDS. Run
+`srhv_n2` (record `srhv_patch`; flow of commit 65decbc, the ECO run again on run `srhv_n`'s
+routed database) had a whole sign-off run, drc included: 22 groups pass, LVS, DRC and the
+router rules pass on it (their only failures were the stale `signoff/pending` rows, now
+removed), and four stay open: slack (setup -32.1 ps at SS on `hdr_valid` to an ingress
+register, 28 endpoints; hold -1.3 ps at FF on one scan link), electrical (22 spine repeater
+inputs over the slew limit at SS), clocks (one port register 58.7 ps after the mean at SS,
+40 register clock pins over 60 ps of clock slew at TT) and IR drop (1.83% on VDD and 1.84%
+on VSS against 1.76%). A patch stage after the ECO, added for those misses, built run
+`srhv_n4` (flow of commit ca3834b); the grid straps it adds read 1.48% and 1.39% on run
+`srhv_n2`'s database with the sign-off's own drop script. The sign-off run of `srhv_n4`
+and the project's checks on its netlists are recorded in `runs/srhv_patch.rst`, as far as
+they had run when this commit was made. The project's own checks were last run in full on
+run `srhv_n` (record `srhv_closure`): four-state, scan shift, scan capture and BIST pass;
+flat timing and `check-targets` failed on the clock alignment that the ECO's new trim
+addresses. Every open item is in `signoff/pending` with its figure. The figures below come
+from run `srhv_n2` (commit 65decbc) and the lane's sign-off unless the table names another
+run. The RTL was frozen at 93d7ee2, and two changes have been made since, each with its
+reason in the specification (section RTL freeze).
 
 ## Targets
 
@@ -36,8 +41,8 @@ the specification (section RTL freeze).
 | placed cells | about 210,000 | about 168,000 projected (not met, see below) | runs `srhv_lane_place`, `srhv_spine` |
 | lane setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +16.6 ps, routed and extracted, every mode | lane sign-off, run `srhv_lane_signoff` |
 | lane hold at FF | 8 ps uncertainty | +8.0 ps | lane sign-off, run `srhv_lane_signoff` |
-| top setup at SS | as above | -111.1 ps, sign-off on the final database, 76 of 16,715 endpoints (not met; `hdr_valid` to the ingress registers, whose clock came early); flat with the lanes -143.2 ps at SS, +49.5 ps at FF | run `srhv_n` (`srhv_closure`) |
-| top hold at FF | 8 ps uncertainty | -29.4 ps, sign-off, 46 endpoints (not met; a return select bank's scan link into the result registers), -46.4 ps at SS; flat with the lanes the same | run `srhv_n` |
+| top setup at SS | as above | -32.1 ps, whole sign-off on the final database, 28 of 16,715 endpoints (not met; `hdr_valid` to `u_ingress.lane_valid[0]`, whose clock the ECO moved 24 ps and the patch stage moves 18 ps more) | run `srhv_n2` (`srhv_patch`) |
+| top hold at FF | 8 ps uncertainty | -1.3 ps, whole sign-off, 1 endpoint (not met; `u_ingress.lane_data[11]` to a return select bank's scan input); hold at SS passes | run `srhv_n2` |
 | header input delay | 400 ps | in the SDC, sign-off `sdc` check passes | early sign-off |
 | result output delay | 450 ps | in the SDC, sign-off `sdc` check passes | early sign-off |
 | APB | 100 MHz, asynchronous, 5 ns each way | crossings bounded at 1.0 ns, sign-off `crossings` passes on the placed top | run `srhv_place` |
@@ -49,7 +54,7 @@ the specification (section RTL freeze).
 | SLVT share | at most 32% of cells | 9.1% (lane 6.7%, top 22.0%) | run `srhv_n` |
 | bumps | 50 um pitch, VDD and VSS checkerboard on M9 | built by the top's grid stage, 1,625 feed points | `signoff/srhv_bumps.toml` |
 | IR drop, lane | 0.8% of the 3% at 1.25 times peak power, so 0.64% at the workload's power | 0.21% (1.47 mV at 20.14 mW over the back-to-back part of the workload, each macro with 2.5 mW added) | lane sign-off on commit 7166956, map `runs/srhv_lane_ir.png` |
-| IR drop, top | 2.2% of the 3%, so 1.76% at the workload's power | 1.84% on VSS, 1.83% on VDD (12.9 and 12.8 mV at TT) over the workload's back-to-back part (not met); 1.59% in run `srhv_k_full` over the whole run's average | run `srhv_n`, map `runs/srhv_ir.png` |
+| IR drop, top | 2.2% of the 3%, so 1.76% at the workload's power | 1.84% on VSS, 1.83% on VDD over the workload's back-to-back part (not met); 1.39% and 1.48% with the patch stage's M8 straps, read with the sign-off's drop script on the same database | run `srhv_n2`, `build/m8test` (`srhv_patch`), map `runs/srhv_ir.png` (run `srhv_n`) |
 
 ## Open items
 
@@ -61,28 +66,31 @@ extracted and signed off.
 
 Open:
 
-- Closed since the last record: the return chain's setup miss at its cause (a select
-  register bank per 70 result bits and a repeater between columns; -46.6 ps at global
-  route, where it had been -125.9), top nets over the lanes (obstructions on the lane
-  abstract's open edges; none left), the resets' bound in the test modes (held at 1 by
-  case analysis, shift now passes flat timing at both corners), and hold repair at the
-  ECO (45 buffers on 44 endpoints, where run `srhv_l` took 1,985). Sign-off's power and
-  IR now count the workload's back-to-back part only.
-- Clock alignment (class C1 of record `srhv_closure`): the tree stage's estimate is off by
-  different amounts for different subtrees, and the aims carry offsets measured on run
-  `srhv_l` that did not hold in run `srhv_n`, where the lane trunk also came later. The
-  ECO found every lane's flops 40 to 60 ps after the top's mean at SS, and its trim only
-  adds delay. The port registers' clock arrival misses by 106.4 ps at SS (`check-targets`),
-  and most setup and hold misses at the top follow from it.
-- Router violations: the ECO route left 112 (132 in run `srhv_l`), 74 of them in the 4 um
-  gap between the counters and egress fences at y = 170 to 180 um. LVS, routing and DRC
-  follow from them.
-- The sign-off figures of run `srhv_n` in `signoff/pending` replace those of run `srhv_k_full` group by group; a row that still names `srhv_k_full` (lvs, drc, clocks, routing) has no newer figure.
-- IR drop at the top: with the activity of the workload's back-to-back part only, as the requirement's peak power asks, the grid's drop is 1.84% against 1.76% at the workload's power (the lane passes at 0.21%). The grid has not been changed for it yet.
-- The ECO stage routes the top's signal nets again, since the incremental global route did
-  not end (record `srhv_closure`, class C8); the clock nets keep their wires.
+- Closed since the last record (record `srhv_patch`): LVS, DRC and the router rules at the
+  top (run `srhv_n2`, whole sign-off), the lane skew that the ECO's `repair_clock_nets` had
+  made (lanes 0 to 3 65 ps later than lanes 4 to 7; the ECO no longer runs it), the ECO's
+  lane trim in both directions (every lane within 12 ps of the mean at SS at the ECO),
+  hold repair at the ECO (579 buffers, not thousands), and the ECO's route (0 violations
+  after 16 passes).
+- Top timing and clocks (run `srhv_n2`): setup -32.1 ps at SS (28 endpoints), hold -1.3 ps
+  at FF (1 endpoint), one port register 58.7 ps after the mean, 40 register clock pins over
+  60 ps of clock slew at TT, 22 spine repeater inputs over the slew limit. The patch stage
+  treats each of them; its clock leaf split passes over leaves that carry the tree
+  builder's dummy load buffer, so `clknet_4_5_0_clk_regs` (12 of the 40 pins) is not
+  treated.
+- IR drop at the top: 1.83% and 1.84% on run `srhv_n2` against 1.76%; the patch stage adds
+  58 M8 straps, which read 1.48% and 1.39% with the sign-off's drop script on that
+  database, not yet in a sign-off run of their own.
+- Build `srhv_p` (branch `floorplan_p`, not on main): spine repeaters kept out of the fences,
+  an 8 um gap between the counters and egress fences, and M7 and M8 straps twice as dense.
+  It routed (no global-route overflow, 0 ECO route violations), and its final database has
+  154 slew misses in the flow's own report (84 at the east output buffers); it has no
+  sign-off run and no patch stage.
+- The ECO and patch stages route the top's signal nets again from their guides, since the
+  incremental detailed route of the changed nets alone stopped on a pin without access
+  (`DRT-1231`); the clock nets keep their wires.
 - The counters' scan links were not reordered after the tree; with the clock wires kept
-  through the ECO, shift hold passes at both corners in flat timing (+32.1 ps at SS).
+  through the ECO, shift hold passed at both corners in flat timing on run `srhv_n`.
 - `make signoff` has not been run end to end from a clean checkout; each stage and check
   that it calls has been run on its own, and the hand-off views (`make views`) were built
   on run `srhv_l` only.
