@@ -147,3 +147,47 @@ Run ``srhv_n4`` (commits d9fa987 to ca3834b, 12 threads on CPUs 0 to 11)::
 The leaf split passed over ``clknet_4_5_0_clk_regs``, whose twelve registers had read over
 60 ps at TT in run ``srhv_n2``: the tree builder had hung a dummy load buffer
 (``clkload3``) on it, and the split takes only leaves whose loads are all registers.
+
+Build srhv_p (branch floorplan_p)
+---------------------------------
+
+Built from synthesis beside the runs above, on seven threads (CPUs 8 to 14), with the fixes
+at their causes that the ECO and patch treat afterwards on main: the last column's spine
+repeaters kept west of the counters and egress fences and the first column's east of the
+ingress fence (655 of them then more than 20 um from their pins, as ``BUFx12f``), an 8 um gap
+between the counters and egress fences, M7 straps every 5.4 um and M8 straps every 5 um for
+each net, and the lanes aimed at the mean at the tree stage. With the two east fences
+abutting, the placer left 165 free cells inside them, out of the legaliser's reach
+(``DPL-0036``), so the gap came back at 8 um. The branch's commits were taken out of main
+(commit b4616c0) so that main's flow is that of run ``srhv_n2`` and its patch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``srhv_n``
+     - ``srhv_p``
+   * - global route: overflow, setup (flow SDC)
+     - 0 after 8 passes, -84.8 ps on ``clk``
+     - 0 after 12 passes, -70.2 ps
+   * - tree stage hold buffers
+     - 1,882 + 8
+     - 2,181
+   * - detailed route, violations after six passes
+     - 46
+     - 6
+   * - ECO: lanes against the mean at SS
+     - 40 to 60 ps after
+     - 13 to 33 ps before, one stage added each
+   * - ECO: repair and hold buffers
+     - 562, 45
+     - 938, 1,227
+   * - ECO route, violations after 16 passes
+     - 112 after 6
+     - 0
+   * - final, flow report: setup, hold, slew misses
+     - -180.2, -63.6, n/a
+     - -74.6, +3.5, 154 (84 at the east output buffers, 64 gate outputs, 5 spine repeaters)
+
+``srhv_p`` has no patch stage (the branch predates it) and no sign-off run, so its IR drop
+and its sign-off slack are not known.
