@@ -11,11 +11,11 @@ APB on the south edge.
 
 The block is not signed off. The lane has a whole sign-off run with SIGNOFF PASS (run
 ``srhv_lane_signoff``), and the top has none. The top's last whole sign-off run, on run
-``srhv_k_full``, reads SIGNOFF FAIL, and the latest top build, run ``srhv_l``, has had a
-partial sign-off run only (lvs, electrical and slack). Every figure here therefore names
-the run that made it, and each will be brought to the final run's figure. The RTL and the
-flow scripts have changed since run ``srhv_l`` (the RTL change is in the specification,
-section RTL freeze), and no run with them has finished yet.
+``srhv_n2`` (record ``srhv_patch``), reads SIGNOFF FAIL with LVS, DRC and the router rules
+passing and slack, electrical, clocks and IR drop open (section Known limits). Every
+figure here names the run that made it; where a section still gives an older run's figure
+(``srhv_k_full``, ``srhv_l``), no later run measured it. The RTL change since the freeze
+is in the specification, section RTL freeze.
 
 Outline and layers
 ------------------
@@ -37,8 +37,8 @@ The block is a plain rectangle with its origin at the south-west corner.
    * - spine
      - y = 97.740 to 196.830 um, between the two lane rows
    * - signal routing
-     - M1 to M7. Lanes use M1 to M6, and the top crosses the lanes on M7 only (7 nets
-       missed this in run ``srhv_k_full``, see the section Known limits)
+     - M1 to M7. Lanes use M1 to M6, and the top crosses the lanes on M7 only (no net
+       misses this in run ``srhv_n``; 7 did in run ``srhv_k_full``)
    * - power grid
      - M1 and M2 rails, M5 and M6 straps in the spine and channels, M7, M8 and M9 straps
        over the whole die
@@ -159,7 +159,9 @@ These are sign-off's clock figures in run ``srhv_k_full``. The clocks check did 
 on run ``srhv_l``, so that run has no such figure. Sign-off holds every register on a port
 path to within 5% of the period of the mean, which is 50 ps for ``clk``. In run
 ``srhv_k_full`` 11 of the 2,222 port registers of ``clk`` missed that, by up to 112.3 ps at
-SS (``u_ingress.lane_valid[2]``), and those of ``apb_pclk`` were within 7.5 ps.
+SS (``u_ingress.lane_valid[2]``), and those of ``apb_pclk`` were within 7.5 ps. In run ``srhv_n2`` one of
+the 2,225 port registers of ``clk`` missed it, ``u_counters.g_counter[10].count[15]`` at
+58.7 ps after the mean at SS.
 
 Resets
 ------
@@ -227,7 +229,9 @@ checkerboard, each landing on the M9 straps. The bump array is centred on the di
 
 The peak workload is back-to-back packets that each take both lookups and the inner IPv4
 check, with random header contents (the testbench's workload run). Sign-off's power on it
-in run ``srhv_k_full``, at TT and 0.7 V:
+in run ``srhv_k_full``, at TT and 0.7 V, over the whole run; over the workload's
+back-to-back part only, as sign-off now counts it, run ``srhv_n2`` read 215.2 mW a copy
+(861 mW for four):
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +279,9 @@ share at the workload's own power, scaled by 1 / 1.25.
    * - top grid, bump to lane pin or cell
      - 2.2%
      - 1.76%
-     - 1.59% on VSS (11.1 mV) and 1.57% on VDD (11.0 mV), run ``srhv_k_full``
+     - 1.84% on VSS (12.9 mV) and 1.83% on VDD (12.8 mV) over the workload's
+       back-to-back part, run ``srhv_n2`` (not met); 1.39% and 1.48% with the patch
+       stage's M8 straps, read with the sign-off's drop script on that database
    * - lane, lane pin to cell
      - 0.8%
      - 0.64%
@@ -283,7 +289,8 @@ share at the workload's own power, scaled by 1 / 1.25.
    * - the block
      - 3.0%
      - 2.40%
-     - 1.80% at most, so 2.25% at 1.25 times
+     - 2.05% at most on run ``srhv_n2`` (1.84% and 0.21%), so 2.56% at 1.25 times; 1.69%
+       with the M8 straps
 
 The package and the chip's supply ahead of the bumps are not in the 3%. Timing was signed
 off at 0.63 V (SS) and 0.77 V (FF) at every cell, with no drop on top. So the supply at the
@@ -298,7 +305,9 @@ files), which the sign-off limits of the top hold them to. Every one counts from
 clock arrival at the block's registers. An input delay is the time that the chip's logic
 takes from its clock edge to the pin, and an output delay the time it takes from the pin to
 its capturing edge, setup included. Setup is given at SS and hold at its worst corner, over
-every mode.
+every mode. The per-port figures come from runs ``srhv_k_full`` and ``srhv_l``; the top's
+last whole sign-off run, on run ``srhv_n2``, has its worst figures in the section Known
+limits.
 
 .. list-table::
    :header-rows: 1
@@ -443,7 +452,8 @@ What the chip provides
 - Headers within the 400 ps input budget from the abutting parser, and a buffer beside
   each result pin within the 10 fF load.
 - 0.7 V nominal at the bumps, between 0.651 and 0.77 V, and the 30 VDD and 30 VSS bumps of
-  the section Power and bumps, for 285 mA a copy at 1.25 times the peak workload.
+  the section Power and bumps, for 384 mA a copy at 1.25 times the peak workload (215.2 mW
+  in run ``srhv_n2``).
 - Nothing of the chip's own over the block on any layer. The block routes signals on M1
   to M7, with M7 over the lanes, and its grid takes M8 and M9 over the whole die, so the
   chip's wires reach the block only at its edge pins.
@@ -471,62 +481,44 @@ and LVS took it as its LEF pins. The chip's stream-out must bring the real SRAM'
 on the footprint and pins of ``fakeram_256x128`` (16.72 x 84 um, pins on M4, M1 to M4
 blocked). The kit has no LVS deck, so sign-off traced the GDS's metal and vias to the cells'
 pins and extracted no device. DRC ran on a sample of windows (312 of 1,560 at the top in run
-``srhv_k_full``, 36 of 130 in the lane), and 225,694 markers at the top in the 19 rules that
+``srhv_n2``, 36 of 130 in the lane), and 217,842 markers at the top in the 19 rules that
 stock blocks also break were not judged.
 
-Every item below stands open in the pending list (``signoff/pending``), with the figure of
-the top's last whole sign-off run (run ``srhv_k_full``) and, where the partial run had one,
-that of run ``srhv_l``.
+The top's last whole sign-off run is that of run ``srhv_n2`` (record ``srhv_patch``). LVS,
+DRC and the router rules pass there, with 22 groups in all. Every item below stands open
+in the pending list (``signoff/pending``) with that run's figure; the patch stage after
+the ECO treats each of them, and its own run (``srhv_n4``) is recorded in the same record.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - run ``srhv_k_full``
-     - run ``srhv_l``
-   * - lvs
-     - 207 shorts, some of them VDD or VSS to a signal, at the west port-buffer strip and
-       the egress fence's west edge
-     - 19 shorts
-   * - drc
-     - M4.S.2 116, V4.S.1-2-3 33, M5.S.2 32, M4.AUX.3 10 and 6 more rules, at the same
-       places
-     - not run
-   * - routing
-     - 32 of 36 router rules fail, from the 2,109 violations that the ECO's detailed
-       route left
-     - not finished in the hour given, and the ECO's route left 132 violations
+     - run ``srhv_n2``
    * - slack
-     - setup -593.2 ps at SS on the return chain to ``u_return.res_result[27]``, through
-       ``HB1xp67`` cells that the ECO took as long-wire repeaters, output setup -170.8 ps,
-       and hold -26.1 ps at FF (``u_ingress.lane_valid[2]`` to lane 2's ``in_valid``) and
-       -11.8 ps at SS
-     - setup -303.8 ps at SS on the return chain, hold -67.7 ps at SS and -62.7 ps at FF
-       between two counters' gated trees
+     - setup -32.1 ps at SS on ``hdr_valid`` to ``u_ingress.lane_valid[0]`` (28 of 16,715
+       endpoints), hold -1.3 ps at FF on one scan link into a return select bank; hold at
+       SS passes
    * - electrical
-     - 871 pins over the 320 ps slew limit at SS (worst 735.6 ps), 36 over the capacitance
-       limit (worst 36.9 fF against 23.04 fF)
-     - 430 pins over the slew limit at SS (worst 604.4 ps), none over capacitance
+     - 22 spine repeater inputs of the last column over the 320 ps slew limit at SS (worst
+       522.2 ps); no capacitance miss
    * - clocks
-     - port skew 112.3 ps at SS (at most 50 ps), and clock slew 88.8 ps at TT (at most
-       60 ps) on 19 pins
-     - not finished in the hour given
+     - one port register (``u_counters.g_counter[10].count[15]``) 58.7 ps after the mean at
+       SS (at most 50 ps), and 40 register clock pins on seven leaf nets over 60 ps of clock
+       slew at TT (worst 102.85 ps)
+   * - ir
+     - 1.826% on VDD and 1.842% on VSS over the workload's back-to-back part (at most 1.76%);
+       with the patch stage's M8 straps, 1.48% and 1.39% read with the sign-off's drop
+       script on the same database
    * - record
      - no sign-off record of the top yet, which is made once the top passes its other
        checks
-     - not run
    * - flat timing
-     - setup -593.2 ps at SS and -24.3 ps at FF, hold -24.2 ps at SS and -42.1 ps at FF,
-       and shift setup -55.2 ps at SS on ``apb_presetn``
-     - not run
+     - last run on run ``srhv_n``: setup -143.2 ps at SS in func and capture, hold -46.4 ps
+       at SS and -29.4 ps at FF; shift passes
    * - targets
-     - lane 5's registers that the top launches are clocked 152.7 ps before the mean at SS
-       and 93.6 ps at FF (at most 50 ps), and 7 top nets cross a lane on M3
-     - not run
+     - last run on run ``srhv_n``: port registers up to 106.4 ps off the mean at SS across
+       the levels; the layer rule and the other targets pass
 
-The setup miss of run ``srhv_k_full`` came from the ECO's repeaters, and that cause is gone
-in run ``srhv_l``. The miss that remains there lies on the return chain's select fan-out and
-its AND-OR stages. The current RTL and scripts split each column's select register into
-banks of 70 result bits, put a repeater between columns on each chain net, obstruct M1 to
-M6 over the lanes' open edge strips for the top's wires, and aim the clock tree with the
-offsets that run ``srhv_l`` measured. No run with them has finished.
+Run ``srhv_n``'s lane skew came from the ECO's ``repair_clock_nets``, which split the lane
+trunk; the ECO no longer runs it, and its lane trim now works both ways, which brought every
+lane within 12 ps of the mean at SS in run ``srhv_n2``.

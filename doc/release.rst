@@ -100,15 +100,16 @@ From a clean checkout, with an empty ``build`` folder:
    sign-off runs and the top's synthesis. It ends with a line
    ``ci: N passed, N failed``.
 2. ``make signoff`` builds the lane to its final database, GDS and views, builds the top
-   through its ECO to its final database and GDS, runs the sign-off command on both levels,
+   through its ECO and patch stages to its final database and GDS, runs the sign-off command on both levels,
    and then the project checks. It runs every step even after a failure, fails unless both
    levels read SIGNOFF PASS and every check passes, and lists what failed in
    ``build/checks/signoff_failed.txt``.
 3. ``make views`` writes the hand-off views from the final databases.
 
 ``make signoff`` takes hours. In run ``srhv_k`` the top's detailed route took 50 minutes,
-and in run ``srhv_k_full`` the ECO's route of the whole top took 58 minutes with a peak of
-14.9 GB, and the top's whole sign-off run 89 minutes. ``TOP_THREADS`` (default 4) and
+in run ``srhv_n2`` the ECO stage 44 minutes on eight threads, in run ``srhv_n4`` the patch,
+final and GDS stages 62 minutes on twelve, and the top's whole sign-off run of run ``srhv_n2`` 97
+minutes on eight cores. ``TOP_THREADS`` (default 4) and
 ``SIGNOFF_JOBS`` (default 8) set the threads.
 
 What stays open
@@ -116,6 +117,7 @@ What stays open
 
 Every miss of the top stands in the pending list (``signoff/pending``) with its figure from
 the latest run that measured it, and the README's open items say what limits each one. In
-run ``srhv_n`` these are the clock alignment at the port registers and the lanes, the
-router violations that the ECO's route leaves between the counters and egress fences, and
-the lvs, routing and drc results that follow from them.
+run ``srhv_n2``, the top's last whole sign-off run, these are setup and hold (-32.1 ps at
+SS, -1.3 ps at FF), 22 slew misses, the clocks (one port register 58.7 ps after the mean,
+40 register clock pins over the clock slew limit) and the IR drop (1.84% against 1.76%);
+LVS, DRC and the router rules pass there.

@@ -7,7 +7,7 @@ follows a local End SID to a second lookup, checks the inner IPv4 or IPv6 header
 decapsulation, and returns the window with a 32-bit verdict 13 cycles later. It is built in
 ASAP7 at 1.0 GHz as eight hardened lanes of three SRAM macros each under one top level.
 
-![Final top of run srhv_n: eight lanes (light blue) on both sides of the spine, the ingress fence at the west end and the counters and egress fences at the east end](runs/srhv_final.png)
+![Final top of run srhv_n4: eight lanes (light blue) on both sides of the spine, the ingress fence at the west end and the counters and egress fences at the east end](runs/srhv_final.png)
 
 **Status: not signed off.** The lane partition has a whole sign-off run with SIGNOFF PASS on
 commit 7166956 (28 passed, power over the workload's back-to-back part), recorded in
