@@ -153,9 +153,9 @@ hold, with ideal clocks before the tree. Area is the placed cell area with macro
      - 97,921
    * - `srhv_patch <srhv_patch.rst>`_
      - the ECO run again on ``srhv_n``'s routed database with a two-way lane trim and no ``repair_clock_nets`` (``build/srhv_n2``), its whole sign-off run, the IR drop by layer, and the patch stage after the ECO (``srhv_n3`` stopped on ``DRT-1231``, ``srhv_n4``); ``srhv_p`` (branch ``floorplan_p``) routed beside them
-     - -32.1 (sign-off, SS)
-     - -0.335 ns (sign-off, SS)
-     - -1.3 at FF (sign-off)
+     - -27.5 (``srhv_n4`` sign-off, SS; ``srhv_n2`` -32.1)
+     - -0.157 ns (``srhv_n4`` sign-off, SS)
+     - passes (``srhv_n4``; ``srhv_n2`` -1.3 at FF)
      - 0 (``srhv_p``; ``srhv_n2`` reused ``srhv_n``'s global route)
      - 0 router violations after the ECO; LVS, DRC and router rules pass
      - 98,066 (``srhv_n2``)

@@ -191,3 +191,51 @@ abutting, the placer left 165 free cells inside them, out of the legaliser's rea
 
 ``srhv_p`` has no patch stage (the branch predates it) and no sign-off run, so its IR drop
 and its sign-off slack are not known.
+
+Run srhv_n4: patch route and final
+----------------------------------
+
+The patch's detailed route took 16 passes from 33,669 to 0 violations (43 minutes on twelve
+threads); the patch, final and GDS stages took 62 minutes. The final stage's own report
+(flow SDC, both corners) read hold +7.3 ps and two slew misses, and setup misses on the
+return chain (-27.5 ps from ``g_column[0]``'s select bank 14) and on ``hdr_valid`` (-22.2
+ps): the repair had read +5.0 ps on estimated wires, and the nets were routed again from
+their guides.
+
+Sign-off of run srhv_n4
+-----------------------
+
+``signoff run signoff/srhv.toml -j 14 --record --out build/signoff_n4`` (every group, drc
+included, on CPUs 0 to 14; ``build/srhv`` pointing at ``srhv_n4``; ``signoff/pending``
+without its ``srhv:`` rows for the run, so that an item that fails reads FAIL). The groups
+that had ended when this record was written::
+
+   PASS  lock, size, design, structure, equiv, rtl, bench, coverage, gatesim, placement,
+         mutants, lvs (1,220 s), drc (2,310 s), crossings, grid, parasitics, corners, power
+   FAIL  slack        setup -27.5 ps at SS, g_column[0] select bank 14 to res_result[1001],
+                      15 of 16,715 endpoints, 0.157 ns in all; hold passes at every corner
+   FAIL  electrical   slew 0.3794 ns at SS on spine_rep_896_3/A (at most 0.32), 2 pins at SS,
+                      2 at TT, 1 at FF
+
+The run was stopped after 71 minutes to land this session, while the ir group's first
+rail was being solved and before clocks, routing, macros, exceptions, constrained, sdc,
+levels, goals and record had ended; those have no figure from run ``srhv_n4``, and
+``runs/signoff.csv`` was not written. Against run ``srhv_n2``: LVS and DRC pass again on
+the patched, rerouted top; hold passes at every corner (-1.3 ps at FF before); setup moved
+from -32.1 ps (28 endpoints) to -27.5 ps (15), now led by the return chain from column 0's
+select bank 14; slew misses fell from 22 to 2.
+
+What is left
+------------
+
+- Setup on the return chain and on ``hdr_valid`` after the patch's route from guides: the
+  repair is judged on estimated wires for the nets that it changed, and the route moves
+  the rest. A repair margin that covers the route's change, or a second extraction and
+  repair in the same stage, is the next step.
+- The clock leaf split passes over leaves with the tree builder's dummy load buffer
+  (``clkload*``), so ``clknet_4_5_0_clk_regs`` is not split.
+- Two last-column spine repeater inputs over the slew limit; build ``srhv_p`` moves those
+  repeaters out of the fences at the floorplan and has no patch stage yet.
+- IR drop, clocks and routing have no sign-off figure on the patched top.
+- Flat timing and ``check-targets`` were not run on runs ``srhv_n2`` and ``srhv_n4``, and
+  ``make signoff`` has not been run from a clean checkout.

@@ -20,15 +20,16 @@ register, 28 endpoints; hold -1.3 ps at FF on one scan link), electrical (22 spi
 inputs over the slew limit at SS), clocks (one port register 58.7 ps after the mean at SS,
 40 register clock pins over 60 ps of clock slew at TT) and IR drop (1.83% on VDD and 1.84%
 on VSS against 1.76%). A patch stage after the ECO, added for those misses, built run
-`srhv_n4` (flow of commit ca3834b); the grid straps it adds read 1.48% and 1.39% on run
-`srhv_n2`'s database with the sign-off's own drop script. The sign-off run of `srhv_n4`
-and the project's checks on its netlists are recorded in `runs/srhv_patch.rst`, as far as
-they had run when this commit was made. The project's own checks were last run in full on
+`srhv_n4` (flow of commit ca3834b). Its sign-off run was stopped after 71 minutes to land
+this commit: LVS, DRC, crossings, grid, power, parasitics, corners and the function groups
+pass; slack (setup -27.5 ps at SS, 15 endpoints, on the return chain and `hdr_valid`; hold
+passes at every corner) and electrical (2 slew misses) fail; IR drop, clocks and routing
+had not ended. The patch's M8 straps read 1.48% and 1.39% on run `srhv_n2`'s database with
+the sign-off's own drop script, outside a sign-off run. The project's own checks were last run in full on
 run `srhv_n` (record `srhv_closure`): four-state, scan shift, scan capture and BIST pass;
 flat timing and `check-targets` failed on the clock alignment that the ECO's new trim
 addresses. Every open item is in `signoff/pending` with its figure. The figures below come
-from run `srhv_n2` (commit 65decbc) and the lane's sign-off unless the table names another
-run. The RTL was frozen at 93d7ee2, and two changes have been made since, each with its
+from runs `srhv_n2` (commit 65decbc) and `srhv_n4` (commit ca3834b) and the lane's sign-off, as the table names them. The RTL was frozen at 93d7ee2, and two changes have been made since, each with its
 reason in the specification (section RTL freeze).
 
 ## Targets
@@ -41,8 +42,8 @@ reason in the specification (section RTL freeze).
 | placed cells | about 210,000 | about 168,000 projected (not met, see below) | runs `srhv_lane_place`, `srhv_spine` |
 | lane setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +16.6 ps, routed and extracted, every mode | lane sign-off, run `srhv_lane_signoff` |
 | lane hold at FF | 8 ps uncertainty | +8.0 ps | lane sign-off, run `srhv_lane_signoff` |
-| top setup at SS | as above | -32.1 ps, whole sign-off on the final database, 28 of 16,715 endpoints (not met; `hdr_valid` to `u_ingress.lane_valid[0]`, whose clock the ECO moved 24 ps and the patch stage moves 18 ps more) | run `srhv_n2` (`srhv_patch`) |
-| top hold at FF | 8 ps uncertainty | -1.3 ps, whole sign-off, 1 endpoint (not met; `u_ingress.lane_data[11]` to a return select bank's scan input); hold at SS passes | run `srhv_n2` |
+| top setup at SS | as above | -27.5 ps, sign-off on the final database, 15 of 16,715 endpoints (not met; return chain from column 0's select bank 14, and `hdr_valid` -19.9 ps); -32.1 ps (28 endpoints) before the patch | run `srhv_n4` (sign-off stopped before ir, clocks and routing ended), run `srhv_n2` (`srhv_patch`) |
+| top hold at FF | 8 ps uncertainty | +7.3 ps, every mode and corner passes; -1.3 ps at FF (1 endpoint) before the patch | run `srhv_n4`, run `srhv_n2` |
 | header input delay | 400 ps | in the SDC, sign-off `sdc` check passes | early sign-off |
 | result output delay | 450 ps | in the SDC, sign-off `sdc` check passes | early sign-off |
 | APB | 100 MHz, asynchronous, 5 ns each way | crossings bounded at 1.0 ns, sign-off `crossings` passes on the placed top | run `srhv_place` |
@@ -72,12 +73,13 @@ Open:
   lane trim in both directions (every lane within 12 ps of the mean at SS at the ECO),
   hold repair at the ECO (579 buffers, not thousands), and the ECO's route (0 violations
   after 16 passes).
-- Top timing and clocks (run `srhv_n2`): setup -32.1 ps at SS (28 endpoints), hold -1.3 ps
-  at FF (1 endpoint), one port register 58.7 ps after the mean, 40 register clock pins over
-  60 ps of clock slew at TT, 22 spine repeater inputs over the slew limit. The patch stage
-  treats each of them; its clock leaf split passes over leaves that carry the tree
-  builder's dummy load buffer, so `clknet_4_5_0_clk_regs` (12 of the 40 pins) is not
-  treated.
+- Top timing and clocks: after the patch (run `srhv_n4`) setup -27.5 ps at SS (15
+  endpoints; the repair is judged on estimated wires and the route from guides moves the
+  rest) and 2 spine repeater inputs over the slew limit; hold passes. The clocks of run
+  `srhv_n2` (one port register 58.7 ps after the mean, 40 register clock pins over 60 ps of
+  clock slew at TT) have no newer sign-off figure; the patch's clock leaf split passes over
+  leaves that carry the tree builder's dummy load buffer, so `clknet_4_5_0_clk_regs` (12 of
+  the 40 pins) is not treated.
 - IR drop at the top: 1.83% and 1.84% on run `srhv_n2` against 1.76%; the patch stage adds
   58 M8 straps, which read 1.48% and 1.39% with the sign-off's drop script on that
   database, not yet in a sign-off run of their own.
