@@ -217,9 +217,10 @@ that had ended when this record was written::
    FAIL  electrical   slew 0.3794 ns at SS on spine_rep_896_3/A (at most 0.32), 2 pins at SS,
                       2 at TT, 1 at FF
 
-The run was stopped after 71 minutes to land this session, while the ir group's first
-rail was being solved and before clocks, routing, macros, exceptions, constrained, sdc,
-levels, goals and record had ended; those have no figure from run ``srhv_n4``, and
+The run was stopped after 67 minutes to land this session. The ir group's VDD solve had
+ended (its ``ir/VDD.log``: 10.3 mV, 1.48%, against 1.76%), its VSS solve had not, so the
+group gave no verdict; clocks, routing, macros, exceptions, constrained, sdc, levels,
+goals and record had not ended; those have no figure from run ``srhv_n4``, and
 ``runs/signoff.csv`` was not written. Against run ``srhv_n2``: LVS and DRC pass again on
 the patched, rerouted top; hold passes at every corner (-1.3 ps at FF before); setup moved
 from -32.1 ps (28 endpoints) to -27.5 ps (15), now led by the return chain from column 0's

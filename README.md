@@ -20,11 +20,11 @@ register, 28 endpoints; hold -1.3 ps at FF on one scan link), electrical (22 spi
 inputs over the slew limit at SS), clocks (one port register 58.7 ps after the mean at SS,
 40 register clock pins over 60 ps of clock slew at TT) and IR drop (1.83% on VDD and 1.84%
 on VSS against 1.76%). A patch stage after the ECO, added for those misses, built run
-`srhv_n4` (flow of commit ca3834b). Its sign-off run was stopped after 71 minutes to land
+`srhv_n4` (flow of commit ca3834b). Its sign-off run was stopped after 67 minutes to land
 this commit: LVS, DRC, crossings, grid, power, parasitics, corners and the function groups
 pass; slack (setup -27.5 ps at SS, 15 endpoints, on the return chain and `hdr_valid`; hold
 passes at every corner) and electrical (2 slew misses) fail; IR drop, clocks and routing
-had not ended. The patch's M8 straps read 1.48% and 1.39% on run `srhv_n2`'s database with
+had not ended, though its VDD solve read 1.48%. The patch's M8 straps read 1.48% and 1.39% on run `srhv_n2`'s database with
 the sign-off's own drop script, outside a sign-off run. The project's own checks were last run in full on
 run `srhv_n` (record `srhv_closure`): four-state, scan shift, scan capture and BIST pass;
 flat timing and `check-targets` failed on the clock alignment that the ECO's new trim
