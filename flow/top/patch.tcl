@@ -335,10 +335,15 @@ puts "patch: [clock_leaf_split] clock leaves split"
 #
 # A group gets a BUFx2 stage at its handle, at most three, while it is more
 # than 10 ps before the mean at SS, or while the worst setup slack at SS into
-# its registers' D pins is under 20 ps, it is still before the mean plus
-# 5 ps, and the paths out of its registers have over 40 ps to give. With at
-# most about 25 ps a stage, the group stays within 30 ps after the mean, and
-# sign-off allows 50 either way. Behind a clock gate the group's mean can sit
+# its registers' D pins is under 20 ps, one more stage (as much as the last
+# one added, or 20 ps for the first) leaves it within 30 ps after the mean,
+# and the paths out of its registers have 20 ps more than that to give.
+# Sign-off allows 50 ps either way. In run srhv_n6 the rule stopped at the
+# mean plus 5 ps, and u_ingress.lane_valid[0] kept -18.7 ps into its D pin
+# with 340 ps to spare on its outputs. A stage at a clock gate's clock pin
+# can make the group earlier, since it sharpens a slow edge there (the
+# egress gate's clock pin read 231 ps of slew at TT in run srhv_n4): its
+# leaves are then judged on the new arrivals. Behind a clock gate the group's mean can sit
 # near the tree's while some of its leaves come early: in run srhv_n4's
 # sign-off run, the return chain from a select register clocked at 592.4 ps
 # (SS, late) missed setup by 27.5 ps into u_return.res_result[1001], clocked
@@ -375,15 +380,18 @@ proc patch_stage_group {label handle pins place mean} {
   lassign [patch_register_slacks $pins] into_start out_start
   set stages 0
   set reasons {}
+  # What a stage is taken to add before the first one has been measured
+  set gain 20.0
   while {$stages < 3} {
     lassign [patch_register_slacks $pins] into out
     if {$arrival < $mean - 10.0} {
       lappend reasons early
-    } elseif {$into < 20.0 && $arrival < $mean + 5.0 && $out > 40.0} {
+    } elseif {$into < 20.0 && $arrival + max($gain, 0.0) <= $mean + 30.0 && $out > 20.0 + max($gain, 0.0)} {
       lappend reasons setup
     } else {
       break
     }
+    set last $arrival
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [sta_pin $handle] \
       -buffer_name ${name}_clk_patch_$stages -net_name ${name}_clk_patch_net_$stages
     set stage [[net_driver [$handle getNet]] getInst]
@@ -393,6 +401,7 @@ proc patch_stage_group {label handle pins place mean} {
     $stage setLocation {*}[$place getLocation]
     $stage setPlacementStatus PLACED
     set arrival [patch_group_arrival $pins slow]
+    set gain [expr {$arrival - $last}]
     incr stages
   }
   if {$stages} {
