@@ -69,7 +69,9 @@ TOP_SPEF_HASH := $(call top_hash,flow/top/spef.tcl,$(TOP_DRT_HASH))
 TOP_ECO_HASH := $(call top_hash,flow/top/eco.tcl flow/top/ports.tcl,$(TOP_SPEF_HASH))
 TOP_PATCH_RC_HASH := $(call top_hash,flow/top/patch_rc.tcl flow/top/spef.tcl,$(TOP_ECO_HASH))
 TOP_PATCH_HASH := $(call top_hash,flow/top/patch.tcl flow/top/ports.tcl constraints/srhv_func.sdc,$(TOP_PATCH_RC_HASH))
-TOP_FINAL_HASH := $(call top_hash,flow/top/final.tcl,$(TOP_PATCH_HASH))
+TOP_FIX_RC_HASH := $(call top_hash,flow/top/fix_rc.tcl flow/top/spef.tcl,$(TOP_PATCH_HASH))
+TOP_FIX_HASH := $(call top_hash,flow/top/fix.tcl flow/top/ports.tcl constraints/srhv_func.sdc,$(TOP_FIX_RC_HASH))
+TOP_FINAL_HASH := $(call top_hash,flow/top/final.tcl,$(TOP_FIX_HASH))
 TOP_LANE_GDS_HASH := $(call top_hash,$(LANE_GDS),)
 TOP_GDS_HASH := $(call top_hash,flow/top/gds.tcl,$(TOP_FINAL_HASH) $(TOP_LANE_GDS_HASH))
 
@@ -143,7 +145,12 @@ $(eval $(call top_stage,eco,$(TOP_ECO_HASH),$(TOP_STAMPS)/spef.$(TOP_SPEF_HASH),
 $(eval $(call top_stage,patch_rc,$(TOP_PATCH_RC_HASH),$(TOP_STAMPS)/eco.$(TOP_ECO_HASH),5_3_eco.odb,5_3_eco_rc.spef))
 $(TOP_STAMPS)/patch.$(TOP_PATCH_HASH): export TOP_SPEF = $(TOP_BUILD)/5_3_eco_rc.spef
 $(eval $(call top_stage,patch,$(TOP_PATCH_HASH),$(TOP_STAMPS)/patch_rc.$(TOP_PATCH_RC_HASH),5_3_eco.odb,5_4_patch.odb))
-$(eval $(call top_stage,final,$(TOP_FINAL_HASH),$(TOP_STAMPS)/patch.$(TOP_PATCH_HASH),5_4_patch.odb,6_final.odb))
+# The fix repairs the patch's last misses on its extracted parasitics and
+# routes only the nets that it changes.
+$(eval $(call top_stage,fix_rc,$(TOP_FIX_RC_HASH),$(TOP_STAMPS)/patch.$(TOP_PATCH_HASH),5_4_patch.odb,5_4_patch_rc.spef))
+$(TOP_STAMPS)/fix.$(TOP_FIX_HASH): export TOP_SPEF = $(TOP_BUILD)/5_4_patch_rc.spef
+$(eval $(call top_stage,fix,$(TOP_FIX_HASH),$(TOP_STAMPS)/fix_rc.$(TOP_FIX_RC_HASH),5_4_patch.odb,5_5_fix.odb))
+$(eval $(call top_stage,final,$(TOP_FINAL_HASH),$(TOP_STAMPS)/fix.$(TOP_FIX_HASH),5_5_fix.odb,6_final.odb))
 
 # GDS, with the lane's own GDS copied when its content changes
 $(TOP_STAMPS)/lane_gds.$(TOP_LANE_GDS_HASH): $(call top_stale,$(TOP_LANE_GDS))
@@ -173,7 +180,7 @@ top-picture: top-place
 	$(PYTHON_EXE) flow/top/picture.py $(TOP_BUILD)/reports/3_place_boxes.txt $(TOP_BUILD)/reports/3_place.png
 
 top-route-picture: top-final
-	PICTURE_DB=$(TOP_BUILD)/6_final.odb PICTURE=$(TOP_BUILD)/reports/6_final.png \
+	PICTURE_DB=$(TOP_BUILD)/6_final.odb PICTURE=$(TOP_BUILD)/reports/6_final.png QT_QPA_PLATFORM=offscreen \
 	  TMPDIR=/tmp $(TOP_PIN) openroad -gui -no_init -exit -log $(TOP_BUILD)/logs/6_final_picture.log flow/lane/picture.tcl
 
 # Track use in the spine of the routed top, by layer

@@ -5,14 +5,10 @@
 # hdr_valid to u_ingress.lane_valid[0] (28 endpoints), hold -1.3 ps at FF on
 # one scan link, 22 spine repeater inputs over the slew limit, 40 register
 # clock pins over the clock slew limit at TT, one port register 58.7 ps after
-# the mean, and an IR drop of 1.83% against 1.76. This stage fixes them on
-# the ECO's extracted parasitics, with the functional mode's constraints as
-# sign-off reads them, and routes the signal nets again from their guides
-# (global routing again only the nets that changed). Its first version (run
-# srhv_n4) left setup -27.5 ps at SS, two spine repeater inputs over the slew
-# limit and 18 register clock pins over 60 ps at TT (the project's own reading,
-# not a sign-off figure, whose clocks group had not ended); the sections below say
-# what changed since, and why.
+# the mean, and an IR drop of 1.83% against 1.76. This stage fixes them on the ECO's extracted
+# parasitics, with the functional mode's constraints as sign-off reads them,
+# and routes the signal nets again from their guides (global routing again
+# only the nets that changed).
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] ports.tcl]
@@ -54,7 +50,10 @@ set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.10
 global_route -start_incremental
 
-# Clock arrivals, as sign-off measures them
+# Port registers
+# The ECO brought every group to within 25 ps before the mean at SS; routed,
+# u_ingress.lane_valid[0] stayed 22 ps before it, and hdr_valid to it missed
+# setup. Here a group more than 10 ps before the mean gets a BUFx2 stage more.
 source /opt/signoff/sdc.tcl
 proc patch_clock_arrival {pin corner} {
   sta::worst_slack_cmd max
@@ -74,6 +73,34 @@ proc patch_group_arrival {pins corner} {
 set mean_slow [mean_clock_arrival clk slow]
 # Nets whose pins changed without a cell of theirs changing master or place
 set rewired {}
+set port_stages 0
+foreach {pattern direction} {hdr_* in res_* out} {
+  dict for {handle pins} [port_groups $pattern $direction] {
+    set slow [patch_group_arrival $pins slow]
+    set added 0.0
+    set stages 0
+    while {$slow + $added < $mean_slow - 10.0 && $stages < 3} {
+      set name [regsub -all {[^A-Za-z0-9_]} [[$handle getInst] getName] _]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [sta_pin $handle] \
+        -buffer_name ${name}_clk_patch_$stages -net_name ${name}_clk_patch_net_$stages
+      set stage [[net_driver [$handle getNet]] getInst]
+      if {![string match ${name}_clk_patch_* [$stage getName]]} {
+        error "insert_buffer made no ${name}_clk_patch_$stages"
+      }
+      $stage setLocation {*}[[$handle getInst] getLocation]
+      $stage setPlacementStatus PLACED
+      set added [expr {$added + [patch_clock_arrival [get_pins [$stage getName]/Y] slow] \
+        - [patch_clock_arrival [get_pins [$stage getName]/A] slow]}]
+      incr stages
+      incr port_stages
+    }
+    if {$stages} {
+      puts [format "patch: port registers %s (%s), %d pins: %.1f ps at SS (mean %.1f), %d stages, %+.1f ps" \
+        [[$handle getInst] getName] $direction [llength $pins] $slow $mean_slow $stages $added]
+    }
+  }
+}
+puts "patch: $port_stages port register clock stages"
 
 # Late gated trees
 # In run srhv_n2 one port register, u_counters.g_counter[10].count[15], came
@@ -175,16 +202,10 @@ puts "patch: $moved_gates clock gates moved up"
 # banks' and the command registers') read up to 102.9 ps there, on leaf wires
 # that the tree stage had judged with M5's resistance; the ECO no longer runs
 # repair_clock_nets, which had split the lane trunk. Here a leaf net (a clock
-# buffer driving register clock pins, and perhaps the tree builder's dummy
-# loads, clkload*) whose worst register sink reads over 60 ps at SS is cut
-# into two to four parts along the longer side of its sinks' bounding box,
-# one part for each 50 ps of that slew. The part nearest the driver stays on
-# it; each other part gets a twin of the driver, fed from the driver's own
-# input net and placed at the part's centre. A dummy load goes with the part
-# whose centre is nearest. In run srhv_n4 the split took the farther half of
-# the sinks by distance from the driver, a half that can lie on both sides
-# of it: four of its six twins still read 61 to 75 ps at TT, and the leaf
-# with a dummy load (clknet_4_5_0_clk_regs, 91 ps) was left alone.
+# buffer driving register clock pins alone) whose worst sink reads over 60 ps
+# at SS gets a twin of its driver, fed from the driver's own input net and
+# placed among the half of the sinks farther from the driver, which move to
+# the twin. Both halves then see about half the wire and load.
 proc clock_leaf_split {} {
   global rewired
   set block [ord::get_db_block]
@@ -194,16 +215,10 @@ proc clock_leaf_split {} {
     set driver [net_driver $net]
     if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
     set sinks {}
-    set dummies {}
     set leaf 1
     foreach iterm [$net getITerms] {
       if {$iterm eq $driver} continue
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[string match clkload* [$inst getName]] && ![$master isSequential] && ![$master isBlock]} {
-        lappend dummies $iterm
-        continue
-      }
+      set master [[$iterm getInst] getMaster]
       if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
         set leaf 0
         break
@@ -211,240 +226,61 @@ proc clock_leaf_split {} {
       lappend sinks $iterm
     }
     if {$leaf && [llength $sinks] >= 2} {
-      lappend leaves [list $net $driver $sinks $dummies]
+      lappend leaves [list $net $driver $sinks]
     }
   }
   set split 0
   foreach leaf $leaves {
-    lassign $leaf net driver sinks dummies
+    lassign $leaf net driver sinks
     set worst 0.0
     foreach iterm $sinks {
       set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
     }
     if {$worst <= 60.0} continue
-    set parts [expr {min(4, int(ceil($worst / 50.0)), [llength $sinks])}]
     set inst [$driver getInst]
     lassign [$inst getLocation] driver_x driver_y
-    set xs {}
-    set ys {}
-    foreach iterm $sinks {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
     set ranked {}
     foreach iterm $sinks {
-      lappend ranked [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+      lassign [[$iterm getInst] getLocation] x y
+      lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm]
     }
-    set ranked [lsort -integer -index 0 $ranked]
-    # Contiguous parts along the axis, with their centres
-    set groups {}
-    set centres {}
-    set count [llength $ranked]
-    for {set part 0} {$part < $parts} {incr part} {
-      set first [expr {$part * $count / $parts}]
-      set last [expr {($part + 1) * $count / $parts - 1}]
-      set members {}
-      set sum_x 0
-      set sum_y 0
-      foreach entry [lrange $ranked $first $last] {
-        set iterm [lindex $entry 1]
-        lassign [[$iterm getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-        lappend members $iterm
-      }
-      lappend groups $members
-      lappend centres [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
-    }
-    # The driver keeps the part whose centre is nearest it.
-    set kept 0
-    set nearest -1
-    for {set part 0} {$part < $parts} {incr part} {
-      lassign [lindex $centres $part] x y
-      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-      if {$nearest < 0 || $distance < $nearest} {
-        set nearest $distance
-        set kept $part
-      }
+    set far [lrange [lsort -integer -index 0 $ranked] [expr {[llength $ranked] / 2}] end]
+    set sum_x 0
+    set sum_y 0
+    foreach entry $far {
+      lassign [[[lindex $entry 1] getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
     }
     set name [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
+    set twin [odb::dbInst_create $block [$inst getMaster] ${name}_twin]
+    set twin_net [odb::dbNet_create $block ${name}_twin_net]
+    $twin_net setSigType CLOCK
     set input [[$inst findITerm A] getNet]
-    set nets {}
-    set moved 0
-    for {set part 0} {$part < $parts} {incr part} {
-      if {$part == $kept} {
-        lappend nets $net
-        continue
-      }
-      set suffix [expr {$part < $kept ? $part + 1 : $part}]
-      set suffix [expr {$suffix == 1 ? "" : $suffix}]
-      set twin [odb::dbInst_create $block [$inst getMaster] ${name}_twin$suffix]
-      set twin_net [odb::dbNet_create $block ${name}_twin${suffix}_net]
-      $twin_net setSigType CLOCK
-      [$twin findITerm A] connect $input
-      [$twin findITerm Y] connect $twin_net
-      foreach iterm [lindex $groups $part] {
-        $iterm disconnect
-        $iterm connect $twin_net
-        incr moved
-      }
-      $twin setLocation {*}[lindex $centres $part]
-      $twin setPlacementStatus PLACED
-      dict set rewired [$twin_net getName] 1
-      lappend nets $twin_net
+    [$twin findITerm A] connect $input
+    [$twin findITerm Y] connect $twin_net
+    foreach entry $far {
+      set iterm [lindex $entry 1]
+      $iterm disconnect
+      $iterm connect $twin_net
     }
-    foreach iterm $dummies {
-      lassign [[$iterm getInst] getLocation] x y
-      set best -1
-      set to $kept
-      for {set part 0} {$part < $parts} {incr part} {
-        lassign [lindex $centres $part] cx cy
-        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-        if {$best < 0 || $distance < $best} {
-          set best $distance
-          set to $part
-        }
-      }
-      if {$to != $kept} {
-        $iterm disconnect
-        $iterm connect [lindex $nets $to]
-      }
-    }
+    $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $twin setPlacementStatus PLACED
     dict set rewired [$net getName] 1
     dict set rewired [$input getName] 1
-    puts [format "patch: clock leaf %s: %d sinks and %d dummy loads, worst slew %.1f ps at SS; %d parts, %d sinks moved to twins" \
-      [$net getName] [llength $sinks] [llength $dummies] $worst $parts $moved]
+    puts [format "patch: clock leaf %s: %d sinks, worst slew %.1f ps at SS; %d moved to %s" \
+      [$net getName] [llength $sinks] $worst [llength $far] [$twin getName]]
     incr split
   }
   return $split
 }
 puts "patch: [clock_leaf_split] clock leaves split"
 
-# Port registers
-# The ECO brought every group to within 25 ps before the mean at SS; routed,
-# u_ingress.lane_valid[0] stayed 22 ps before it, and hdr_valid to it missed
-# setup (-32.1 ps in run srhv_n2). Run srhv_n4 gave it one BUFx2 stage more,
-# which its own reading put at +18.0 ps, but sign-off read +6.6: the ECO's
-# stage above it had driven the wire to the register, and drove only the new
-# stage then. Here a stage counts by the group's arrival before and after it,
-# and the tree leaf split comes first, since its twins load the nets above
-# them (+9 ps in run srhv_n4 at the return's select registers).
-#
-# A group gets a BUFx2 stage at its handle, at most three, while it is more
-# than 10 ps before the mean at SS, or while the worst setup slack at SS into
-# its registers' D pins is under 20 ps, one more stage (as much as the last
-# one added, or 20 ps for the first) leaves it within 30 ps after the mean,
-# and the paths out of its registers have 20 ps more than that to give.
-# Sign-off allows 50 ps either way. In run srhv_n6 the rule stopped at the
-# mean plus 5 ps, and u_ingress.lane_valid[0] kept -18.7 ps into its D pin
-# with 340 ps to spare on its outputs. A stage at a clock gate's clock pin
-# can make the group earlier, since it sharpens a slow edge there (the
-# egress gate's clock pin read 231 ps of slew at TT in run srhv_n4): its
-# leaves are then judged on the new arrivals. Behind a clock gate the group's mean can sit
-# near the tree's while some of its leaves come early: in run srhv_n4's
-# sign-off run, the return chain from a select register clocked at 592.4 ps
-# (SS, late) missed setup by 27.5 ps into u_return.res_result[1001], clocked
-# at 518.7 ps (SS, early) by leaf clkbuf_leaf_1_u_return.egress_clk, while
-# that register's path out to res_data[1001] had 304 ps to spare. So each
-# leaf buffer of a gated group is then judged by the same rule, with its
-# port registers as the group and its input as the handle.
-proc patch_register_slacks {pins} {
-  set into 1e9
-  set out 1e9
-  foreach pin $pins {
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      set output [$iterm isOutputSignal]
-      if {!$output && [[$iterm getMTerm] getName] ne "D"} continue
-      set slack [get_property [sta_pin $iterm] slack_max]
-      if {![string is double -strict $slack]} continue
-      if {$output} {
-        set out [expr {min($out, $slack)}]
-      } else {
-        set into [expr {min($into, $slack)}]
-      }
-    }
-  }
-  return [list $into $out]
-}
-proc patch_stage_group {label handle pins place mean} {
-  set block [ord::get_db_block]
-  set name [regsub -all {[^A-Za-z0-9_]} $label _]
-  set start [patch_group_arrival $pins slow]
-  set arrival $start
-  lassign [patch_register_slacks $pins] into_start out_start
-  set stages 0
-  set reasons {}
-  # What a stage is taken to add before the first one has been measured
-  set gain 20.0
-  while {$stages < 3} {
-    lassign [patch_register_slacks $pins] into out
-    if {$arrival < $mean - 10.0} {
-      lappend reasons early
-    } elseif {$into < 20.0 && $arrival + max($gain, 0.0) <= $mean + 30.0 && $out > 20.0 + max($gain, 0.0)} {
-      lappend reasons setup
-    } else {
-      break
-    }
-    set last $arrival
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [sta_pin $handle] \
-      -buffer_name ${name}_clk_patch_$stages -net_name ${name}_clk_patch_net_$stages
-    set stage [[net_driver [$handle getNet]] getInst]
-    if {![string match ${name}_clk_patch_* [$stage getName]]} {
-      error "insert_buffer made no ${name}_clk_patch_$stages"
-    }
-    $stage setLocation {*}[$place getLocation]
-    $stage setPlacementStatus PLACED
-    set arrival [patch_group_arrival $pins slow]
-    set gain [expr {$arrival - $last}]
-    incr stages
-  }
-  if {$stages} {
-    lassign [patch_register_slacks $pins] into out
-    puts [format "patch: port registers %s, %d pins: %.1f -> %.1f ps at SS (mean %.1f), %d stages (%s); setup in %.1f -> %.1f, out %.1f -> %.1f ps" \
-      $label [llength $pins] $start $arrival $mean $stages [join $reasons ,] $into_start $into $out_start $out]
-  }
-  return $stages
-}
-# The gates moved up and the split leaves changed the mean.
-set mean_slow [mean_clock_arrival clk slow]
-set port_stages 0
-foreach {pattern direction} {hdr_* in res_* out} {
-  dict for {handle pins} [port_groups $pattern $direction] {
-    set gate [$handle getInst]
-    incr port_stages [patch_stage_group "[$gate getName] ($direction)" $handle $pins $gate $mean_slow]
-    if {![string match ICG* [[$gate getMaster] getName]]} continue
-    set leaves {}
-    foreach pin $pins {
-      set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
-      if {$driver eq "NULL"} continue
-      set buffer [$driver getInst]
-      if {$buffer eq $gate || ![is_clock_buffer $buffer]} continue
-      dict lappend leaves [$buffer getName] $pin
-    }
-    dict for {buffer_name leaf_pins} $leaves {
-      set buffer [$block findInst $buffer_name]
-      incr port_stages [patch_stage_group "$buffer_name ($direction leaf)" [$buffer findITerm A] $leaf_pins $buffer $mean_slow]
-    }
-  }
-}
-puts "patch: $port_stages port register clock stages"
-
 # Slew on the routed wires, buffered with BUFx4f and up as in the ECO
-# In run srhv_n4 a margin of 10 left two spine repeater inputs over the
-# limit once routed (379 ps at SS on spine_rep_896_3/A, 145 um of wire from
-# a BUFx4f that the repair had placed): the ECO's margin of 30 is kept here.
 set_dont_use {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}
-repair_design -slew_margin 30 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10
 unset_dont_use {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL}
-# The new and changed nets are estimated here and routed later; in run
-# srhv_n4 the repair read +5.0 ps, and sign-off -27.5 on the routed result.
-repair_timing -setup -setup_margin 20 -repair_tns 100
+repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 5
 patch_summary "after repair, changed nets estimated"
