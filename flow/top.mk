@@ -71,7 +71,9 @@ TOP_PATCH_RC_HASH := $(call top_hash,flow/top/patch_rc.tcl flow/top/spef.tcl,$(T
 TOP_PATCH_HASH := $(call top_hash,flow/top/patch.tcl flow/top/ports.tcl constraints/srhv_func.sdc,$(TOP_PATCH_RC_HASH))
 TOP_FIX_RC_HASH := $(call top_hash,flow/top/fix_rc.tcl flow/top/spef.tcl,$(TOP_PATCH_HASH))
 TOP_FIX_HASH := $(call top_hash,flow/top/fix.tcl flow/top/ports.tcl constraints/srhv_func.sdc,$(TOP_FIX_RC_HASH))
-TOP_FINAL_HASH := $(call top_hash,flow/top/final.tcl,$(TOP_FIX_HASH))
+TOP_FIX2_RC_HASH := $(call top_hash,flow/top/fix2_rc.tcl flow/top/spef.tcl,$(TOP_FIX_HASH))
+TOP_FIX2_HASH := $(call top_hash,flow/top/fix2.tcl flow/top/ports.tcl constraints/srhv_func.sdc,$(TOP_FIX2_RC_HASH))
+TOP_FINAL_HASH := $(call top_hash,flow/top/final.tcl,$(TOP_FIX2_HASH))
 TOP_LANE_GDS_HASH := $(call top_hash,$(LANE_GDS),)
 TOP_GDS_HASH := $(call top_hash,flow/top/gds.tcl,$(TOP_FINAL_HASH) $(TOP_LANE_GDS_HASH))
 
@@ -150,7 +152,11 @@ $(eval $(call top_stage,patch,$(TOP_PATCH_HASH),$(TOP_STAMPS)/patch_rc.$(TOP_PAT
 $(eval $(call top_stage,fix_rc,$(TOP_FIX_RC_HASH),$(TOP_STAMPS)/patch.$(TOP_PATCH_HASH),5_4_patch.odb,5_4_patch_rc.spef))
 $(TOP_STAMPS)/fix.$(TOP_FIX_HASH): export TOP_SPEF = $(TOP_BUILD)/5_4_patch_rc.spef
 $(eval $(call top_stage,fix,$(TOP_FIX_HASH),$(TOP_STAMPS)/fix_rc.$(TOP_FIX_RC_HASH),5_4_patch.odb,5_5_fix.odb))
-$(eval $(call top_stage,final,$(TOP_FINAL_HASH),$(TOP_STAMPS)/fix.$(TOP_FIX_HASH),5_5_fix.odb,6_final.odb))
+# A second round on the first one's routed result
+$(eval $(call top_stage,fix2_rc,$(TOP_FIX2_RC_HASH),$(TOP_STAMPS)/fix.$(TOP_FIX_HASH),5_5_fix.odb,5_5_fix_rc.spef))
+$(TOP_STAMPS)/fix2.$(TOP_FIX2_HASH): export TOP_SPEF = $(TOP_BUILD)/5_5_fix_rc.spef
+$(eval $(call top_stage,fix2,$(TOP_FIX2_HASH),$(TOP_STAMPS)/fix2_rc.$(TOP_FIX2_RC_HASH),5_5_fix.odb,5_6_fix2.odb))
+$(eval $(call top_stage,final,$(TOP_FINAL_HASH),$(TOP_STAMPS)/fix2.$(TOP_FIX2_HASH),5_6_fix2.odb,6_final.odb))
 
 # GDS, with the lane's own GDS copied when its content changes
 $(TOP_STAMPS)/lane_gds.$(TOP_LANE_GDS_HASH): $(call top_stale,$(TOP_LANE_GDS))
