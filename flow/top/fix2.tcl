@@ -331,7 +331,13 @@ puts "fix2: [llength $stages] port register clock stages"
 set upsized 0
 set strong [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 foreach {pin limit slew} $near_limit {
-  set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+  # A lane's pins have no slew limit in its Liberty view, so only the 272 ps
+  # of this report holds them; their drivers stay as they are (the scan
+  # inputs' port buffers among them, whose shift hold this session does not
+  # time).
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  if {[[[$iterm getInst] getMaster] isBlock]} continue
+  set net [$iterm getNet]
   set driver [net_driver $net]
   if {$driver eq "NULL"} continue
   set inst [$driver getInst]
