@@ -9,10 +9,11 @@ and drains them. A window of 1,088 bits enters on the west edge in every cycle, 
 and its verdict leave on the east edge 13 cycles later, and software reaches the block over
 APB on the south edge.
 
-The block is not signed off. The lane has a whole sign-off run with SIGNOFF PASS (run
-``srhv_lane_signoff``), and the top has none. The top's last whole sign-off run, on run
-``srhv_n2`` (record ``srhv_patch``), reads SIGNOFF FAIL with LVS, DRC and the router rules
-passing and slack, electrical, clocks and IR drop open (section Known limits). Every
+Both levels have a whole sign-off run with SIGNOFF PASS: the lane (run
+``srhv_lane_signoff``) and the top (run ``srhv_n9``, record ``srhv_patch``). Two of the
+project's own checks still fail on the top, flat timing and the port register target
+(section Known limits), and ``make signoff`` has not been run end to end from a clean
+checkout, so the block is not released. Every
 figure here names the run that made it; where a section still gives an older run's figure
 (``srhv_k_full``, ``srhv_l``), no later run measured it. The RTL change since the freeze
 is in the specification, section RTL freeze.
@@ -161,7 +162,7 @@ path to within 5% of the period of the mean, which is 50 ps for ``clk``. In run
 ``srhv_k_full`` 11 of the 2,222 port registers of ``clk`` missed that, by up to 112.3 ps at
 SS (``u_ingress.lane_valid[2]``), and those of ``apb_pclk`` were within 7.5 ps. In run ``srhv_n2`` one of
 the 2,225 port registers of ``clk`` missed it, ``u_counters.g_counter[10].count[15]`` at
-58.7 ps after the mean at SS.
+58.7 ps after the mean at SS; in runs ``srhv_n8`` and ``srhv_n9`` every one is within it.
 
 Resets
 ------
@@ -230,8 +231,8 @@ checkerboard, each landing on the M9 straps. The bump array is centred on the di
 The peak workload is back-to-back packets that each take both lookups and the inner IPv4
 check, with random header contents (the testbench's workload run). Sign-off's power on it
 in run ``srhv_k_full``, at TT and 0.7 V, over the whole run; over the workload's
-back-to-back part only, as sign-off now counts it, run ``srhv_n2`` read 215.2 mW a copy
-(861 mW for four):
+back-to-back part only, as sign-off now counts it, run ``srhv_n9`` read 215.55 mW a copy
+(862 mW for four; run ``srhv_n2`` 215.2 mW):
 
 .. list-table::
    :header-rows: 1
@@ -279,9 +280,9 @@ share at the workload's own power, scaled by 1 / 1.25.
    * - top grid, bump to lane pin or cell
      - 2.2%
      - 1.76%
-     - 1.84% on VSS (12.9 mV) and 1.83% on VDD (12.8 mV) over the workload's
-       back-to-back part, run ``srhv_n2`` (not met); 1.39% and 1.48% with the patch
-       stage's M8 straps, read with the sign-off's drop script on that database
+     - 1.48% on VDD (10.3 mV) and 1.39% on VSS (9.8 mV) over the workload's
+       back-to-back part, run ``srhv_n9``'s sign-off, with the patch stage's M8 straps
+       (1.83% and 1.84% in run ``srhv_n2`` before them)
    * - lane, lane pin to cell
      - 0.8%
      - 0.64%
@@ -289,8 +290,8 @@ share at the workload's own power, scaled by 1 / 1.25.
    * - the block
      - 3.0%
      - 2.40%
-     - 2.05% at most on run ``srhv_n2`` (1.84% and 0.21%), so 2.56% at 1.25 times; 1.69%
-       with the M8 straps
+     - 1.69% at most on run ``srhv_n9`` (1.48% and 0.21%), so 2.11% at 1.25 times (2.05%
+       on run ``srhv_n2``, before the patch stage's M8 straps)
 
 The package and the chip's supply ahead of the bumps are not in the 3%. Timing was signed
 off at 0.63 V (SS) and 0.77 V (FF) at every cell, with no drop on top. So the supply at the
@@ -306,8 +307,8 @@ clock arrival at the block's registers. An input delay is the time that the chip
 takes from its clock edge to the pin, and an output delay the time it takes from the pin to
 its capturing edge, setup included. Setup is given at SS and hold at its worst corner, over
 every mode. The per-port figures come from runs ``srhv_k_full`` and ``srhv_l``; the top's
-last whole sign-off run, on run ``srhv_n2``, has its worst figures in the section Known
-limits.
+last whole sign-off run, on run ``srhv_n9``, passes every one (setup +9.3 ps at SS, hold
++5.1 ps at FF at its worst).
 
 .. list-table::
    :header-rows: 1
@@ -452,8 +453,8 @@ What the chip provides
 - Headers within the 400 ps input budget from the abutting parser, and a buffer beside
   each result pin within the 10 fF load.
 - 0.7 V nominal at the bumps, between 0.651 and 0.77 V, and the 30 VDD and 30 VSS bumps of
-  the section Power and bumps, for 384 mA a copy at 1.25 times the peak workload (215.2 mW
-  in run ``srhv_n2``).
+  the section Power and bumps, for 385 mA a copy at 1.25 times the peak workload (215.55 mW
+  in run ``srhv_n9``).
 - Nothing of the chip's own over the block on any layer. The block routes signals on M1
   to M7, with M7 over the lanes, and its grid takes M8 and M9 over the whole die, so the
   chip's wires reach the block only at its edge pins.
@@ -484,40 +485,23 @@ pins and extracted no device. DRC ran on a sample of windows (312 of 1,560 at th
 ``srhv_n2``, 36 of 130 in the lane), and 217,842 markers at the top in the 19 rules that
 stock blocks also break were not judged.
 
-The top's last whole sign-off run is that of run ``srhv_n2`` (record ``srhv_patch``). LVS,
-DRC and the router rules pass there, with 22 groups in all. Every item below stands open
-in the pending list (``signoff/pending``) with that run's figure; the patch stage after
-the ECO treats each of them, and its own run (``srhv_n4``) is recorded in the same record.
+The top's last whole sign-off run is that of run ``srhv_n9`` (record ``srhv_patch``):
+SIGNOFF PASS, every group, drc included. The project's own checks on its final databases
+leave two items open in the pending list (``signoff/pending``):
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - run ``srhv_n2``
-   * - slack
-     - setup -32.1 ps at SS on ``hdr_valid`` to ``u_ingress.lane_valid[0]`` (28 of 16,715
-       endpoints), hold -1.3 ps at FF on one scan link into a return select bank; hold at
-       SS passes
-   * - electrical
-     - 22 spine repeater inputs of the last column over the 320 ps slew limit at SS (worst
-       522.2 ps); no capacitance miss
-   * - clocks
-     - one port register (``u_counters.g_counter[10].count[15]``) 58.7 ps after the mean at
-       SS (at most 50 ps), and 40 register clock pins on seven leaf nets over 60 ps of clock
-       slew at TT (worst 102.85 ps)
-   * - ir
-     - 1.826% on VDD and 1.842% on VSS over the workload's back-to-back part (at most 1.76%);
-       with the patch stage's M8 straps, 1.48% and 1.39% read with the sign-off's drop
-       script on the same database
-   * - record
-     - no sign-off record of the top yet, which is made once the top passes its other
-       checks
+     - run ``srhv_n9``
    * - flat timing
-     - last run on run ``srhv_n``: setup -143.2 ps at SS in func and capture, hold -46.4 ps
-       at SS and -29.4 ps at FF; shift passes
+     - setup -15.2 ps at SS in func and capture on one path, ``u_sync.core_rst_n`` into
+       ``g_lane[1].u_lane/u_table.beat_pending``, which sign-off reads at +9.3 ps through the
+       lane's Liberty view; hold passes (+27.6 ps at SS, +5.1 ps at FF), shift passes
    * - targets
-     - last run on run ``srhv_n``: port registers up to 106.4 ps off the mean at SS across
-       the levels; the layer rule and the other targets pass
+     - the lanes' spine registers of lane 6 come 50.8 ps after the top's mean at SS and
+       58.7 ps at FF (at most 50); the top's port registers, the layer rule and the other
+       targets pass
 
 Run ``srhv_n``'s lane skew came from the ECO's ``repair_clock_nets``, which split the lane
 trunk; the ECO no longer runs it, and its lane trim now works both ways, which brought every

@@ -100,7 +100,8 @@ From a clean checkout, with an empty ``build`` folder:
    sign-off runs and the top's synthesis. It ends with a line
    ``ci: N passed, N failed``.
 2. ``make signoff`` builds the lane to its final database, GDS and views, builds the top
-   through its ECO and patch stages to its final database and GDS, runs the sign-off command on both levels,
+   through its ECO, patch and two fix stages to its final database and GDS, runs the
+   sign-off command on both levels,
    and then the project checks. It runs every step even after a failure, fails unless both
    levels read SIGNOFF PASS and every check passes, and lists what failed in
    ``build/checks/signoff_failed.txt``.
@@ -108,16 +109,19 @@ From a clean checkout, with an empty ``build`` folder:
 
 ``make signoff`` takes hours. In run ``srhv_k`` the top's detailed route took 50 minutes,
 in run ``srhv_n2`` the ECO stage 44 minutes on eight threads, in run ``srhv_n4`` the patch,
-final and GDS stages 62 minutes on twelve, and the top's whole sign-off run of run ``srhv_n2`` 97
-minutes on eight cores. ``TOP_THREADS`` (default 4) and
+final and GDS stages 62 minutes on twelve, in run ``srhv_n8`` the first fix round 15
+minutes on fourteen (its final and GDS stages 3 more), and the top's whole sign-off run
+of run ``srhv_n9`` 65 minutes on fourteen cores. ``TOP_THREADS`` (default 4) and
 ``SIGNOFF_JOBS`` (default 8) set the threads.
 
 What stays open
 ---------------
 
-Every miss of the top stands in the pending list (``signoff/pending``) with its figure from
-the latest run that measured it, and the README's open items say what limits each one. In
-run ``srhv_n2``, the top's last whole sign-off run, these are setup and hold (-32.1 ps at
-SS, -1.3 ps at FF), 22 slew misses, the clocks (one port register 58.7 ps after the mean,
-40 register clock pins over the clock slew limit) and the IR drop (1.84% against 1.76%);
-LVS, DRC and the router rules pass there.
+Every open item stands in the pending list (``signoff/pending``) with its figure from the
+latest run that measured it, and the README's open items say what limits each one. The
+top's whole sign-off run of run ``srhv_n9`` reads SIGNOFF PASS; two of the project's own
+checks fail on it: flat timing (setup -15.2 ps at SS on one reset path into lane 1, which
+sign-off's lane view reads at +9.3 ps) and the port register target (lane 6's input
+registers 50.8 ps from the mean at SS, 58.7 ps at FF, against 50). ``make signoff`` fails
+on those two until they are fixed, and it has not been run end to end from a clean
+checkout.

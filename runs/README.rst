@@ -152,10 +152,10 @@ hold, with ideal clocks before the tree. Area is the placed cell area with macro
      - 112 router violations
      - 97,921
    * - `srhv_patch <srhv_patch.rst>`_
-     - the ECO run again on ``srhv_n``'s routed database with a two-way lane trim and no ``repair_clock_nets`` (``build/srhv_n2``), its whole sign-off run, the IR drop by layer, and the patch stage after the ECO (``srhv_n3`` stopped on ``DRT-1231``, ``srhv_n4``); ``srhv_p`` (branch ``floorplan_p``) routed beside them
-     - -27.5 (``srhv_n4`` sign-off, SS; ``srhv_n2`` -32.1)
-     - -0.157 ns (``srhv_n4`` sign-off, SS)
-     - passes (``srhv_n4``; ``srhv_n2`` -1.3 at FF)
-     - 0 (``srhv_p``; ``srhv_n2`` reused ``srhv_n``'s global route)
-     - 0 router violations after the ECO; LVS, DRC and router rules pass
-     - 98,066 (``srhv_n2``)
+     - the ECO run again on ``srhv_n``'s routed database (``srhv_n2``) and its whole sign-off run, the IR drop by layer, the patch stage after the ECO (``srhv_n3`` stopped on ``DRT-1231``, ``srhv_n4``; its second version in ``srhv_n5`` to ``srhv_n7``, taken back), and a fix stage in two rounds after it (``srhv_n8``, ``srhv_n9``), whose whole sign-off run of ``srhv_n9`` passes; ``srhv_p`` (branch ``floorplan_p``) routed beside them
+     - +9.3 (``srhv_n9`` sign-off, SS; -15.2 flat; ``srhv_n4`` -27.5, ``srhv_n2`` -32.1)
+     - 0 (``srhv_n9`` sign-off)
+     - +5.1 at FF (``srhv_n9`` sign-off and flat; ``srhv_n2`` -1.3)
+     - 0 (``srhv_p``; ``srhv_n2`` to ``srhv_n9`` reused ``srhv_n``'s global route, the fix rounds routed their changed nets incrementally)
+     - 0 router violations; LVS, DRC and router rules pass (``srhv_n2``, ``srhv_n4``, ``srhv_n8``, ``srhv_n9``)
+     - 98,105 (``srhv_n9``, final stage; ``srhv_n2`` 98,066)
