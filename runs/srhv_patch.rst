@@ -409,6 +409,10 @@ check-targets scan-shift bist-netlist xcheck scan-capture CHECKS_DIR=build/check
    xcheck rtl: PASS; xcheck netlist: PASS
    CAPTURE PASS (lane, 96 s; top, 575 s)
 
+``make views`` then wrote the hand-off views of both levels from these databases in 6
+minutes (``build/views``; the top's report names database sha256 80a39a8002a6, the one
+that sign-off read).
+
 The one flat setup miss is the reset from ``u_sync.core_rst_n`` into lane 1's
 ``u_table.beat_pending``: flat, the lane's registers there are clocked at 574.6 ps against
 the top register's 613.7 ps at SS, and the path inside the lane passes a hold buffer and a

@@ -22,8 +22,8 @@ Both levels' figures are in `runs/signoff.csv`. Open: the project's flat timing 
 final netlists (one reset path into lane 1 misses setup by 15.2 ps at SS, where sign-off's
 lane view reads +9.3 ps) and its port register target (lane 6's input registers 50.8 ps
 from the mean at SS and 58.7 ps at FF, against 50, where sign-off's own port skew check
-passes); `make signoff` has not been run end to end from a clean checkout; the hand-off
-views were last built on run `srhv_l`. Every open item is in `signoff/pending` with its
+passes); `make signoff` has not been run end to end from a clean checkout. The hand-off
+views (`make views`) were built from run `srhv_n9`'s final databases. Every open item is in `signoff/pending` with its
 figure. The figures below come from run `srhv_n9` (commit 41cf20a) and the lane's sign-off
 (commit 7166956), as the table names them. The RTL was frozen at 93d7ee2, and two changes
 have been made since, each with its reason in the specification (section RTL freeze).
@@ -98,7 +98,8 @@ Open:
 - `make signoff` has not been run end to end from a clean checkout; each stage and check
   that it calls has been run on its own (the top's stages from synthesis to the ECO on
   run `srhv_n`, the patch on run `srhv_n4`, the fix rounds on runs `srhv_n8` and
-  `srhv_n9`), and the hand-off views (`make views`) were built on run `srhv_l` only.
+  `srhv_n9`), and the hand-off views (`make views`, 6 minutes) were built from run
+  `srhv_n9`'s final databases and the lane's.
 - Placed cells: about 168,000 are projected against the target of about 210,000. The lane's
   function needs about half of the 24,000 cells that were estimated for it, and no logic is
   added to reach a size. Eight lanes remain nearer the target than six.
