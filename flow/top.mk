@@ -2,6 +2,7 @@
 
 TOP_BUILD ?= build/srhv
 TOP_THREADS ?= 4
+TOP_FIX3_REGISTER_STAGE ?= 1
 TOP_CPUS ?=
 LANE_VIEWS ?= build/srhv_lane/views
 LANE_GDS ?= build/srhv_lane/final.gds
@@ -73,7 +74,9 @@ TOP_FIX_RC_HASH := $(call top_hash,flow/top/fix_rc.tcl flow/top/spef.tcl,$(TOP_P
 TOP_FIX_HASH := $(call top_hash,flow/top/fix.tcl flow/top/ports.tcl constraints/srhv_func.sdc,$(TOP_FIX_RC_HASH))
 TOP_FIX2_RC_HASH := $(call top_hash,flow/top/fix2_rc.tcl flow/top/spef.tcl,$(TOP_FIX_HASH))
 TOP_FIX2_HASH := $(call top_hash,flow/top/fix2.tcl flow/top/ports.tcl constraints/srhv_func.sdc,$(TOP_FIX2_RC_HASH))
-TOP_FINAL_HASH := $(call top_hash,flow/top/final.tcl,$(TOP_FIX2_HASH))
+TOP_FIX3_RC_HASH := $(call top_hash,flow/top/fix3_rc.tcl flow/top/spef.tcl,$(TOP_FIX2_HASH))
+TOP_FIX3_HASH := $(call top_hash,flow/top/fix3.tcl flow/top/ports.tcl constraints/srhv_func.sdc,$(TOP_FIX3_RC_HASH) $(TOP_FIX3_REGISTER_STAGE))
+TOP_FINAL_HASH := $(call top_hash,flow/top/final.tcl,$(TOP_FIX3_HASH))
 TOP_LANE_GDS_HASH := $(call top_hash,$(LANE_GDS),)
 TOP_GDS_HASH := $(call top_hash,flow/top/gds.tcl,$(TOP_FINAL_HASH) $(TOP_LANE_GDS_HASH))
 
@@ -156,7 +159,14 @@ $(eval $(call top_stage,fix,$(TOP_FIX_HASH),$(TOP_STAMPS)/fix_rc.$(TOP_FIX_RC_HA
 $(eval $(call top_stage,fix2_rc,$(TOP_FIX2_RC_HASH),$(TOP_STAMPS)/fix.$(TOP_FIX_HASH),5_5_fix.odb,5_5_fix_rc.spef))
 $(TOP_STAMPS)/fix2.$(TOP_FIX2_HASH): export TOP_SPEF = $(TOP_BUILD)/5_5_fix_rc.spef
 $(eval $(call top_stage,fix2,$(TOP_FIX2_HASH),$(TOP_STAMPS)/fix2_rc.$(TOP_FIX2_RC_HASH),5_5_fix.odb,5_6_fix2.odb))
-$(eval $(call top_stage,final,$(TOP_FINAL_HASH),$(TOP_STAMPS)/fix2.$(TOP_FIX2_HASH),5_6_fix2.odb,6_final.odb))
+# A third round on the second one's routed result: reset twins, the register
+# tree's root stage (TOP_FIX3_REGISTER_STAGE = 0 leaves it out) and a setup
+# margin at the lanes' inputs
+$(eval $(call top_stage,fix3_rc,$(TOP_FIX3_RC_HASH),$(TOP_STAMPS)/fix2.$(TOP_FIX2_HASH),5_6_fix2.odb,5_6_fix2_rc.spef))
+$(TOP_STAMPS)/fix3.$(TOP_FIX3_HASH): export TOP_SPEF = $(TOP_BUILD)/5_6_fix2_rc.spef
+$(TOP_STAMPS)/fix3.$(TOP_FIX3_HASH): export TOP_FIX3_REGISTER_STAGE := $(TOP_FIX3_REGISTER_STAGE)
+$(eval $(call top_stage,fix3,$(TOP_FIX3_HASH),$(TOP_STAMPS)/fix3_rc.$(TOP_FIX3_RC_HASH),5_6_fix2.odb,5_7_fix3.odb))
+$(eval $(call top_stage,final,$(TOP_FINAL_HASH),$(TOP_STAMPS)/fix3.$(TOP_FIX3_HASH),5_7_fix3.odb,6_final.odb))
 
 # GDS, with the lane's own GDS copied when its content changes
 $(TOP_STAMPS)/lane_gds.$(TOP_LANE_GDS_HASH): $(call top_stale,$(TOP_LANE_GDS))
