@@ -10,10 +10,10 @@ and its verdict leave on the east edge 13 cycles later, and software reaches the
 APB on the south edge.
 
 Both levels have a whole sign-off run with SIGNOFF PASS: the lane (run
-``srhv_lane_signoff``) and the top (run ``srhv_n9``, record ``srhv_patch``). Two of the
-project's own checks still fail on the top, flat timing and the port register target
-(section Known limits), and ``make signoff`` has not been run end to end from a clean
-checkout, so the block is not released. Every
+``srhv_lane_signoff``) and the top (run ``srhv_n10``, record ``srhv_fix3``), and every one
+of the project's own checks passes on the top's final databases, flat timing across both
+levels among them. ``make signoff`` has not been run end to end from a clean checkout, so
+the block is not released (section Known limits). Every
 figure here names the run that made it; where a section still gives an older run's figure
 (``srhv_k_full``, ``srhv_l``), no later run measured it. The RTL change since the freeze
 is in the specification, section RTL freeze.
@@ -147,22 +147,24 @@ and the next-hop stage's first register at that mean.
      - ``clk``, mean arrival at the registers
      - ``apb_pclk``, mean arrival at the registers
    * - SS
-     - 602.0 ps
-     - 338.5 ps
+     - 594.7 ps
+     - 296.0 ps
    * - TT
-     - 450.3 ps
-     - 253.6 ps
+     - 449.4 ps
+     - 233.0 ps
    * - FF
-     - 363.8 ps
-     - 205.9 ps
+     - 366.7 ps
+     - 197.9 ps
 
-These are sign-off's clock figures in run ``srhv_k_full``. The clocks check did not finish
-on run ``srhv_l``, so that run has no such figure. Sign-off holds every register on a port
-path to within 5% of the period of the mean, which is 50 ps for ``clk``. In run
+These are sign-off's clock figures in run ``srhv_n10``. Sign-off holds every register on a
+port path to within 5% of the period of the mean, which is 50 ps for ``clk``; in run
+``srhv_n10`` the farthest of the 2,225 port registers of ``clk`` is 48.8 ps from it at SS
+(``u_ingress.lane_valid[0]``) and 27.2 ps at FF, and the project's own check holds the
+lanes' spine registers to the same 50 ps across the levels (48.8 ps at SS, 44.8 ps at FF). In run
 ``srhv_k_full`` 11 of the 2,222 port registers of ``clk`` missed that, by up to 112.3 ps at
 SS (``u_ingress.lane_valid[2]``), and those of ``apb_pclk`` were within 7.5 ps. In run ``srhv_n2`` one of
 the 2,225 port registers of ``clk`` missed it, ``u_counters.g_counter[10].count[15]`` at
-58.7 ps after the mean at SS; in runs ``srhv_n8`` and ``srhv_n9`` every one is within it.
+58.7 ps after the mean at SS; in runs ``srhv_n8`` to ``srhv_n10`` every one is within it.
 
 Resets
 ------
@@ -231,8 +233,8 @@ checkerboard, each landing on the M9 straps. The bump array is centred on the di
 The peak workload is back-to-back packets that each take both lookups and the inner IPv4
 check, with random header contents (the testbench's workload run). Sign-off's power on it
 in run ``srhv_k_full``, at TT and 0.7 V, over the whole run; over the workload's
-back-to-back part only, as sign-off now counts it, run ``srhv_n9`` read 215.55 mW a copy
-(862 mW for four; run ``srhv_n2`` 215.2 mW):
+back-to-back part only, as sign-off now counts it, run ``srhv_n10`` read 215.57 mW a copy
+(862 mW for four; run ``srhv_n9`` 215.55 mW, run ``srhv_n2`` 215.2 mW):
 
 .. list-table::
    :header-rows: 1
@@ -281,7 +283,7 @@ share at the workload's own power, scaled by 1 / 1.25.
      - 2.2%
      - 1.76%
      - 1.48% on VDD (10.3 mV) and 1.39% on VSS (9.8 mV) over the workload's
-       back-to-back part, run ``srhv_n9``'s sign-off, with the patch stage's M8 straps
+       back-to-back part, run ``srhv_n10``'s sign-off, with the patch stage's M8 straps
        (1.83% and 1.84% in run ``srhv_n2`` before them)
    * - lane, lane pin to cell
      - 0.8%
@@ -290,8 +292,8 @@ share at the workload's own power, scaled by 1 / 1.25.
    * - the block
      - 3.0%
      - 2.40%
-     - 1.69% at most on run ``srhv_n9`` (1.48% and 0.21%), so 2.11% at 1.25 times (2.05%
-       on run ``srhv_n2``, before the patch stage's M8 straps)
+     - 1.69% at most on run ``srhv_n10`` (1.48% and 0.21%, lane 6's VDD), so 2.11% at
+       1.25 times (2.05% on run ``srhv_n2``, before the patch stage's M8 straps)
 
 The package and the chip's supply ahead of the bumps are not in the 3%. Timing was signed
 off at 0.63 V (SS) and 0.77 V (FF) at every cell, with no drop on top. So the supply at the
@@ -307,8 +309,8 @@ clock arrival at the block's registers. An input delay is the time that the chip
 takes from its clock edge to the pin, and an output delay the time it takes from the pin to
 its capturing edge, setup included. Setup is given at SS and hold at its worst corner, over
 every mode. The per-port figures come from runs ``srhv_k_full`` and ``srhv_l``; the top's
-last whole sign-off run, on run ``srhv_n9``, passes every one (setup +9.3 ps at SS, hold
-+5.1 ps at FF at its worst).
+last whole sign-off run, on run ``srhv_n10``, passes every one (setup +15.3 ps at SS, hold
++10.2 ps at FF at its worst).
 
 .. list-table::
    :header-rows: 1
@@ -453,8 +455,8 @@ What the chip provides
 - Headers within the 400 ps input budget from the abutting parser, and a buffer beside
   each result pin within the 10 fF load.
 - 0.7 V nominal at the bumps, between 0.651 and 0.77 V, and the 30 VDD and 30 VSS bumps of
-  the section Power and bumps, for 385 mA a copy at 1.25 times the peak workload (215.55 mW
-  in run ``srhv_n9``).
+  the section Power and bumps, for 385 mA a copy at 1.25 times the peak workload (215.57 mW
+  in run ``srhv_n10``).
 - Nothing of the chip's own over the block on any layer. The block routes signals on M1
   to M7, with M7 over the lanes, and its grid takes M8 and M9 over the whole die, so the
   chip's wires reach the block only at its edge pins.
@@ -485,23 +487,20 @@ pins and extracted no device. DRC ran on a sample of windows (312 of 1,560 at th
 ``srhv_n2``, 36 of 130 in the lane), and 217,842 markers at the top in the 19 rules that
 stock blocks also break were not judged.
 
-The top's last whole sign-off run is that of run ``srhv_n9`` (record ``srhv_patch``):
-SIGNOFF PASS, every group, drc included. The project's own checks on its final databases
-leave two items open in the pending list (``signoff/pending``):
+The top's last whole sign-off run is that of run ``srhv_n10`` (record ``srhv_fix3``):
+SIGNOFF PASS, every group, drc included, and every project check passes on its final
+databases. One item stays in the pending list (``signoff/pending``): ``make signoff`` has
+not been run end to end from a clean checkout. Its stages were each run from committed
+files, in turn, on one build.
 
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - run ``srhv_n9``
-   * - flat timing
-     - setup -15.2 ps at SS in func and capture on one path, ``u_sync.core_rst_n`` into
-       ``g_lane[1].u_lane/u_table.beat_pending``, which sign-off reads at +9.3 ps through the
-       lane's Liberty view; hold passes (+27.6 ps at SS, +5.1 ps at FF), shift passes
-   * - targets
-     - the lanes' spine registers of lane 6 come 50.8 ps after the top's mean at SS and
-       58.7 ps at FF (at most 50); the top's port registers, the layer rule and the other
-       targets pass
+The lane's Liberty view times its inputs with scalar setup and hold arcs, written at zero
+transition. The top brings some spine bits to a lane with over 150 ps of slew, and there
+the view reads setup up to 25 ps better than flat timing of both netlists does (24.5 ps on
+the reset into lane 1 in run ``srhv_n9``). The top's last fix round allowed 25 ps for it,
+and flat timing passes. The block's own Liberty views (``make views``) are written the
+same way, with scalar arcs at zero transition, so a chip that drives the block's inputs
+with slow edges should keep a margin for it; its size at the block's ports was not
+measured.
 
 Run ``srhv_n``'s lane skew came from the ECO's ``repair_clock_nets``, which split the lane
 trunk; the ECO no longer runs it, and its lane trim now works both ways, which brought every

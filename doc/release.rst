@@ -6,11 +6,13 @@ block checks one 1,088-bit header window per clock in ASAP7 at 1.0 GHz and retur
 a verdict 13 cycles later. It is built as eight hardened lanes of three SRAM macros each
 under one top level. The chip places four copies, as the Integration notes describe.
 
-Release 1.0 has not been cut, because the top is not signed off. This note lists what the
-release is to contain and how it is rebuilt, and it will carry the release commit and its
-figures once the top passes. The lane has a whole sign-off run with SIGNOFF PASS (commit
-7166956, 28 checks passed). The latest top build is run ``srhv_n`` (commit 20593b8), whose
-open items are listed in ``signoff/pending`` and in the README.
+Release 1.0 has not been cut, because ``make signoff`` has not yet been run end to end
+from a clean checkout. This note lists what the release is to contain and how it is
+rebuilt, and it will carry the release commit and its figures once that run passes. The
+lane has a whole sign-off run with SIGNOFF PASS (commit 7166956, 28 checks passed), and so
+has the top (run ``srhv_n10``, flow of commit 077ba2a, 29 checks passed), on whose final
+databases every project check passes too. The open item is listed in ``signoff/pending``
+and in the README.
 
 Contents
 --------
@@ -100,7 +102,7 @@ From a clean checkout, with an empty ``build`` folder:
    sign-off runs and the top's synthesis. It ends with a line
    ``ci: N passed, N failed``.
 2. ``make signoff`` builds the lane to its final database, GDS and views, builds the top
-   through its ECO, patch and two fix stages to its final database and GDS, runs the
+   through its ECO, patch and three fix rounds to its final database and GDS, runs the
    sign-off command on both levels,
    and then the project checks. It runs every step even after a failure, fails unless both
    levels read SIGNOFF PASS and every check passes, and lists what failed in
@@ -110,18 +112,18 @@ From a clean checkout, with an empty ``build`` folder:
 ``make signoff`` takes hours. In run ``srhv_k`` the top's detailed route took 50 minutes,
 in run ``srhv_n2`` the ECO stage 44 minutes on eight threads, in run ``srhv_n4`` the patch,
 final and GDS stages 62 minutes on twelve, in run ``srhv_n8`` the first fix round 15
-minutes on fourteen (its final and GDS stages 3 more), and the top's whole sign-off run
-of run ``srhv_n9`` 65 minutes on fourteen cores. ``TOP_THREADS`` (default 4) and
-``SIGNOFF_JOBS`` (default 8) set the threads.
+minutes on fourteen (its final and GDS stages 3 more), in run ``srhv_n10`` the third
+round about 20 minutes on seven, and the top's whole sign-off run of run ``srhv_n10`` 64
+minutes on eleven cores. In all, the stages add up to about nine hours on this machine.
+``TOP_THREADS`` (default 4) and ``SIGNOFF_JOBS`` (default 8) set the threads.
 
 What stays open
 ---------------
 
-Every open item stands in the pending list (``signoff/pending``) with its figure from the
-latest run that measured it, and the README's open items say what limits each one. The
-top's whole sign-off run of run ``srhv_n9`` reads SIGNOFF PASS; two of the project's own
-checks fail on it: flat timing (setup -15.2 ps at SS on one reset path into lane 1, which
-sign-off's lane view reads at +9.3 ps) and the port register target (lane 6's input
-registers 50.8 ps from the mean at SS, 58.7 ps at FF, against 50). ``make signoff`` fails
-on those two until they are fixed, and it has not been run end to end from a clean
-checkout.
+The pending list (``signoff/pending``) holds one item, and the README's open items say
+what limits it: ``make signoff`` has not been run end to end from a clean checkout. Each
+of its stages and checks has been run from committed files, in turn, and on the final
+databases of run ``srhv_n10`` both levels read SIGNOFF PASS and every project check
+passes (flat timing +14.6 ps setup at SS and +8.0 ps hold at FF; every spine register
+within 48.8 ps of the mean). The release commit and its figures come from the first such
+clean run that passes.

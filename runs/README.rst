@@ -159,3 +159,11 @@ hold, with ideal clocks before the tree. Area is the placed cell area with macro
      - 0 (``srhv_p``; ``srhv_n2`` to ``srhv_n9`` reused ``srhv_n``'s global route, the fix rounds routed their changed nets incrementally)
      - 0 router violations; LVS, DRC and router rules pass (``srhv_n2``, ``srhv_n4``, ``srhv_n8``, ``srhv_n9``)
      - 98,105 (``srhv_n9``, final stage; ``srhv_n2`` 98,066)
+   * - `srhv_fix3 <srhv_fix3.rst>`_
+     - a third fix round on ``srhv_n9``'s routed database: reset inverter twins, a register tree root stage and a setup margin at the lanes' inputs (``srhv_n10``; ``srhv_n10a`` without the root stage), final database and GDS, whole sign-off run with SIGNOFF PASS and every project check passing on ``srhv_n10``
+     - +15.3 (sign-off, SS; +14.6 flat; ``srhv_n10a`` +10.0 flat)
+     - 0 (sign-off and flat)
+     - +10.2 at FF (sign-off; +8.0 flat, inside a lane)
+     - 0 (the round routed its 57 changed nets incrementally)
+     - 0 router violations; LVS, DRC and router rules pass
+     - 98,106 (``srhv_n10``, final stage)

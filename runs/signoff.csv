@@ -3,19 +3,19 @@ srhv,bench_latency_cycles,13
 srhv,bench_packets_per_clock,1
 srhv,bench_workload_end_ns,7853
 srhv,bench_workload_start_ns,5637
-srhv,cell_area_um2,4466.19
+srhv,cell_area_um2,4467.2
 srhv,core_area_um2,151258
 srhv,die_area_um2,151814
 srhv,excepted_endpoints,1310
 srhv,exceptions,9
-srhv,hold_slack_ns,0.005124
+srhv,hold_slack_ns,0.010193
 srhv,max_delays_ns,1
 srhv,period_ns,1
-srhv,power_mw,215.551
-srhv,setup_slack_ns,0.009298
+srhv,power_mw,215.567
+srhv,setup_slack_ns,0.015281
 srhv,synth_cells,15378
 srhv,timed_endpoints,53711
-srhv,wire_length_um,2.3117e+06
+srhv,wire_length_um,2.31184e+06
 srhv_lane,bench_latency_cycles,13
 srhv_lane,bench_packets_per_clock,1
 srhv_lane,bench_workload_end_ns,7853

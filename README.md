@@ -7,26 +7,30 @@ follows a local End SID to a second lookup, checks the inner IPv4 or IPv6 header
 decapsulation, and returns the window with a 32-bit verdict 13 cycles later. It is built in
 ASAP7 at 1.0 GHz as eight hardened lanes of three SRAM macros each under one top level.
 
-![Final top of run srhv_n9: eight lanes (light blue) on both sides of the spine, the ingress fence at the west end and the counters and egress fences at the east end](runs/srhv_final.png)
+![Final top of run srhv_n10: eight lanes (light blue) on both sides of the spine, the ingress fence at the west end and the counters and egress fences at the east end](runs/srhv_final.png)
 
-**Status: both levels have a whole sign-off run with SIGNOFF PASS, but not yet from one
-`make signoff` on a clean checkout, and two of the project's own checks fail at the top.**
+**Status: both levels have a whole sign-off run with SIGNOFF PASS, and every one of the
+project's own checks passes on the top's final databases; `make signoff` has not yet been
+run end to end from a clean checkout, so the design is not released.**
 The lane partition's run is on commit 7166956 (28 passed; record `srhv_lane_signoff`). The
-top's is run `srhv_n9` (record `srhv_patch`; flow of commit 41cf20a): `make top-gds` to a
-final database and GDS through the ECO, the patch and two rounds of a fix stage that
-repairs the patch's last misses and routes only the nets that it changes, then
+top's is run `srhv_n10` (record `srhv_fix3`; flow of commit 077ba2a): `make top-gds` to a
+final database and GDS through the ECO, the patch and three rounds of a fix stage that
+repairs the last misses and routes only the nets that it changes, then
 `signoff run signoff/srhv.toml --record` with every group, drc included: SIGNOFF PASS
-("29 passed", 65 minutes on 14 cores). Setup +9.3 ps at SS and hold +5.1 ps at FF in every mode, no slew or
-capacitance miss, IR drop 1.48% on VDD and 1.39% on VSS against 1.76%, LVS and DRC pass.
-Both levels' figures are in `runs/signoff.csv`. Open: the project's flat timing of the
-final netlists (one reset path into lane 1 misses setup by 15.2 ps at SS, where sign-off's
-lane view reads +9.3 ps) and its port register target (lane 6's input registers 50.8 ps
-from the mean at SS and 58.7 ps at FF, against 50, where sign-off's own port skew check
-passes); `make signoff` has not been run end to end from a clean checkout. The hand-off
-views (`make views`) were built from run `srhv_n9`'s final databases. Every open item is in `signoff/pending` with its
-figure. The figures below come from run `srhv_n9` (commit 41cf20a) and the lane's sign-off
-(commit 7166956), as the table names them. The RTL was frozen at 93d7ee2, and two changes
-have been made since, each with its reason in the specification (section RTL freeze).
+("29 passed", 64 minutes on 11 cores). Setup +15.3 ps at SS and hold +10.2 ps at FF in
+every mode, no slew or capacitance miss, every port register within 48.8 ps of the mean
+(at most 50), IR drop 1.48% on VDD and 1.39% on VSS against 1.76%, LVS and DRC pass. On
+the same databases the project's flat timing of both levels' netlists passes (+14.6 ps
+setup at SS, +8.0 ps hold at FF), as do its target check, scan shift and capture, BIST on
+the netlists, the four-state run, each lane's IR drop in place and the power report; the
+hand-off views (`make views`) were built from them. Both levels' figures are in
+`runs/signoff.csv`. Open: `make signoff` from a clean checkout (its stages add up to about
+nine hours here, longer than one working session; a run of commit 077ba2a from a clean
+clone was started and had not finished when this was written), listed in
+`signoff/pending`. The figures below come from run `srhv_n10` (commit 077ba2a) and the
+lane's sign-off (commit 7166956), as the table names them. The RTL was frozen at 93d7ee2,
+and two changes have been made since, each with its reason in the specification (section
+RTL freeze).
 
 ## Targets
 
@@ -38,20 +42,20 @@ have been made since, each with its reason in the specification (section RTL fre
 | placed cells | about 210,000 | about 168,000 projected (not met, see below) | runs `srhv_lane_place`, `srhv_spine` |
 | lane setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +16.6 ps, routed and extracted, every mode | lane sign-off, run `srhv_lane_signoff` |
 | lane hold at FF | 8 ps uncertainty | +8.0 ps | lane sign-off, run `srhv_lane_signoff` |
-| top setup at SS | as above | +9.3 ps, sign-off on the final database, every mode (worst `u_sync.core_rst_n` into lane 1); -15.2 ps in the project's flat timing of the final netlists on that path (not met there) | run `srhv_n9` (`srhv_patch`), `make flat-timing` on it |
-| top hold at FF | 8 ps uncertainty | +5.1 ps, every mode and corner; +5.1 ps flat | run `srhv_n9`, `make flat-timing` on it |
+| top setup at SS | as above | +15.3 ps, sign-off on the final database, every mode; +14.6 ps in the project's flat timing of both levels' final netlists | run `srhv_n10` (`srhv_fix3`), `make flat-timing` on it |
+| top hold at FF | 8 ps uncertainty | +10.2 ps, every mode and corner; +8.0 ps flat (inside a lane) | run `srhv_n10`, `make flat-timing` on it |
 | header input delay | 400 ps | in the SDC, sign-off `sdc` check passes | early sign-off |
 | result output delay | 450 ps | in the SDC, sign-off `sdc` check passes | early sign-off |
 | APB | 100 MHz, asynchronous, 5 ns each way | crossings bounded at 1.0 ns, sign-off `crossings` passes on the placed top | run `srhv_place` |
 | modes | func, shift, capture | an SDC for each at each level | `constraints/` |
-| full scan | every flop but synchronizer first stages | 4 chains a lane, 4 core and 1 APB chain at the top, each top chain ending on a reset register; every chain shifts, and one capture clock from random loaded states matches the RTL flop by flop, on the final netlists | run `srhv_n9` |
+| full scan | every flop but synchronizer first stages | 4 chains a lane, 4 core and 1 APB chain at the top, each top chain ending on a reset register; every chain shifts, and one capture clock from random loaded states matches the RTL flop by flop, on the final netlists | run `srhv_n10` |
 | lane utilization | 53% at the floorplan | 52.83% | run `srhv_lane_place` |
 | channels between lanes | at most 12 um | 11.664 um | run `srhv_checks_placed` |
-| layers | lanes M1 to M6, top M1 to M7, M8 and M9 power only | lane on M1 to M6, top on M1 to M7 and on M7 only over the lanes | run `srhv_n9` (`check-targets`) |
-| SLVT share | at most 32% of cells | 8.8% (lane 6.7%, top 19.8%) | run `srhv_n9` (`check-targets`, `power-report`) |
-| bumps | 50 um pitch, VDD and VSS checkerboard on M9 | built by the top's grid stage, 1,625 feed points | `signoff/srhv_bumps.toml` |
+| layers | lanes M1 to M6, top M1 to M7, M8 and M9 power only | lane on M1 to M6, top on M1 to M7 and on M7 only over the lanes | run `srhv_n10` (`check-targets`) |
+| SLVT share | at most 32% of cells | 8.9% (lane 6.7%, top 19.8%) | run `srhv_n10` (`check-targets`, `power-report`) |
+| bumps | 50 um pitch, VDD and VSS checkerboard on M9 | built by the top's grid stage; sign-off feeds 810 points a net on the M9 straps under the pads | `signoff/srhv_bumps.toml` |
 | IR drop, lane | 0.8% of the 3% at 1.25 times peak power, so 0.64% at the workload's power | 0.21% (1.47 mV at 20.14 mW over the back-to-back part of the workload, each macro with 2.5 mW added) | lane sign-off on commit 7166956, map `runs/srhv_lane_ir.png` |
-| IR drop, top | 2.2% of the 3%, so 1.76% at the workload's power | 1.48% on VDD (10.3 mV), 1.39% on VSS (9.8 mV) over the workload's back-to-back part | run `srhv_n9`'s sign-off (its ir group), map `runs/srhv_ir.png` (run `srhv_n`, before the patch's M8 straps) |
+| IR drop, top | 2.2% of the 3%, so 1.76% at the workload's power | 1.48% on VDD (10.3 mV), 1.39% on VSS (9.8 mV) over the workload's back-to-back part | run `srhv_n10`'s sign-off (its ir group), map `runs/srhv_ir.png` |
 
 ## Open items
 
@@ -63,23 +67,24 @@ extracted and signed off.
 
 Open:
 
-- Closed since the last record (record `srhv_patch`): top setup, hold, slew, clock slew,
-  port skew and IR drop in sign-off (run `srhv_n9`, whole sign-off with SIGNOFF PASS). A
-  fix stage after the patch makes its clock decisions on the extracted database before
-  any edit, repairs with margins and routes only the nets that it changes (run `srhv_n8`:
-  140 cells, 277 nets, 0 router violations, every other wire kept); its second round made
-  the drivers of pins near their slew limit stronger in place and split the last slow
-  clock leaves.
-- Flat timing of the final netlists and SPEF (the project's `make flat-timing`, run
-  `srhv_n9`): setup -15.2 ps at SS in func and capture on one path, `u_sync.core_rst_n`
-  into `g_lane[1].u_lane/u_table.beat_pending`, through the lane's reset fanout; sign-off,
-  which times the lanes by their Liberty views, reads +9.3 ps on the same path. Hold
-  passes flat (+27.6 ps at SS, +5.1 ps at FF), and shift passes. The lane's view is thus
-  about 25 ps optimistic there.
-- Port register target (`check-targets`, run `srhv_n9`): the lanes' input registers of
-  lane 6 come 50.8 ps after the top's mean at SS and 58.7 ps at FF, against 50; every top
-  port register is within it, and sign-off's own port skew check passes. Every other
-  target passes, the layer rule among them.
+- Closed since the last record (record `srhv_fix3`): the project's flat timing and its
+  port register target. A third fix round (run `srhv_n10`) gave the reset inverter two
+  twins where the lanes' reset paths turned back (lane 1's had run 600 um east and back,
+  and missed setup by 15.2 ps at SS flat on run `srhv_n9`), added one stage at the
+  register tree's root so that every top register moved 24.2 ps at SS and 14.1 ps at FF
+  (the lanes' port registers had come 58.7 ps after the mean at FF), and repaired with
+  25 ps more setup uncertainty at the lanes' inputs. Flat timing then passes at every mode
+  and corner (+14.6 ps setup at SS, +8.0 ps hold at FF), every spine register is within
+  48.8 ps of the mean at SS and 44.8 ps at FF, and the whole sign-off run passes (setup
+  +15.3 ps, hold +10.2 ps). A build without the root stage (`srhv_n10a`) passed flat
+  timing and still missed the port register target (58.8 ps at FF).
+- The port register figure at SS, 48.8 ps against 50, has 1.2 ps to spare, on a top
+  register (`u_ingress.lane_valid[0]`) that no fix round moved.
+- The lane's Liberty view has scalar setup and hold arcs written at zero transition; it
+  read the top's slow spine inputs up to 25 ps better than flat timing did. The third fix
+  round works with a margin for it in its own session. Writing the lane's views with the
+  transitions that the top gives would change every top stage after them, and was not
+  done.
 - The patch stage's second version (runs `srhv_n5` to `srhv_n7`) read clock stages after
   edits that had taken their nets' parasitics away, and made the egress registers 150 ps
   late at FF once routed; it was taken back (record `srhv_patch`).
@@ -91,15 +96,20 @@ Open:
 - The ECO and patch stages route the top's signal nets again from their guides, since the
   incremental detailed route of the changed nets alone stopped on a pin without access
   (`DRT-1231`) in run `srhv_n3`; the fix stage routes the changed nets alone and did not
-  meet it in runs `srhv_n8` and `srhv_n9`.
+  meet it in runs `srhv_n8` to `srhv_n10`.
 - The counters' scan links were not reordered after the tree; shift hold passes at both
-  corners in sign-off and in flat timing on run `srhv_n9` (+38.7 ps at SS, +5.2 ps at FF
+  corners in sign-off and in flat timing on run `srhv_n10` (+38.7 ps at SS, +9.8 ps at FF
   flat).
-- `make signoff` has not been run end to end from a clean checkout; each stage and check
-  that it calls has been run on its own (the top's stages from synthesis to the ECO on
-  run `srhv_n`, the patch on run `srhv_n4`, the fix rounds on runs `srhv_n8` and
-  `srhv_n9`), and the hand-off views (`make views`, 6 minutes) were built from run
-  `srhv_n9`'s final databases and the lane's.
+- `make signoff` has not been run end to end from a clean checkout (`signoff/pending`).
+  Its stages add up to about nine hours on this machine, longer than one working session
+  here: the lane's flow about 2.5 hours, the top to its ECO about 3, the patch 1, the three
+  fix rounds about 20 minutes each, each level's sign-off about an hour, the project's
+  checks about 40 minutes. Each stage and check that it calls has been run on its own from
+  committed files (the top's stages from synthesis to the ECO on run `srhv_n`, the patch
+  on run `srhv_n4`, the fix rounds on runs `srhv_n8` to `srhv_n10`), and the hand-off
+  views (`make views`, 6 minutes) were built from run `srhv_n10`'s final databases and the
+  lane's. A run of commit 077ba2a from a clean clone was started after run `srhv_n10` and
+  had not finished when this was written.
 - Placed cells: about 168,000 are projected against the target of about 210,000. The lane's
   function needs about half of the 24,000 cells that were estimated for it, and no logic is
   added to reach a size. Eight lanes remain nearer the target than six.
