@@ -491,7 +491,9 @@ The top's last whole sign-off run is that of run ``srhv_n10`` (record ``srhv_fix
 SIGNOFF PASS, every group, drc included, and every project check passes on its final
 databases. One item stays in the pending list (``signoff/pending``): ``make signoff`` has
 not been run end to end from a clean checkout. Its stages were each run from committed
-files, in turn, on one build.
+files, in turn, on one build. The lane's clock tree stage is not repeatable (its
+mirroring step gave one of two results from the same database, record ``srhv_fix3``), so
+views from a rebuild can differ from those of run ``srhv_n10``.
 
 The lane's Liberty view times its inputs with scalar setup and hold arcs, written at zero
 transition. The top brings some spine bits to a lane with over 150 ps of slew, and there

@@ -114,7 +114,9 @@ in run ``srhv_n2`` the ECO stage 44 minutes on eight threads, in run ``srhv_n4``
 final and GDS stages 62 minutes on twelve, in run ``srhv_n8`` the first fix round 15
 minutes on fourteen (its final and GDS stages 3 more), in run ``srhv_n10`` the third
 round about 20 minutes on seven, and the top's whole sign-off run of run ``srhv_n10`` 64
-minutes on eleven cores. In all, the stages add up to about nine hours on this machine.
+minutes on eleven cores. A clean clone's run took 30 minutes for the lane's flow and 57
+for the top from synthesis to its routed extraction; in all, the stages add up to about
+six and a half hours on this machine.
 ``TOP_THREADS`` (default 4) and ``SIGNOFF_JOBS`` (default 8) set the threads.
 
 What stays open
@@ -125,5 +127,8 @@ what limits it: ``make signoff`` has not been run end to end from a clean checko
 of its stages and checks has been run from committed files, in turn, and on the final
 databases of run ``srhv_n10`` both levels read SIGNOFF PASS and every project check
 passes (flat timing +14.6 ps setup at SS and +8.0 ps hold at FF; every spine register
-within 48.8 ps of the mean). The release commit and its figures come from the first such
-clean run that passes.
+within 48.8 ps of the mean). ``signoff run --release`` on those databases passes at both
+levels (top 30 passed, lane 29 passed; record ``srhv_fix3``). The lane's clock tree stage
+is not repeatable (its mirroring step gave one of two results from the same database), so
+a rebuild can differ from run ``srhv_n10``. The release commit and its figures come from
+the first clean run that passes, and its own release runs.

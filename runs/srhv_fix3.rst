@@ -165,18 +165,53 @@ names database sha256 4b6611d6447c, the one that sign-off read). The layout pict
 ``runs/srhv_final.png`` and the top's drop map ``runs/srhv_ir.png`` (``flow/lane/ir_map.py``
 on the run's ``ir/VDD.voltage.csv``) come from this run.
 
+Release bars
+------------
+
+``signoff run signoff/srhv.toml --release -j 7 --out build/release_n10`` on the same
+databases (78 minutes on cores 0 to 5, beside other runs), and then
+``signoff run signoff/srhv_lane.toml --release -j 6 --out build/release_lane`` on the lane's
+final database (sha256 bacc41e730d7, the one that its sign-off on commit 7166956 read;
+under 20 minutes)::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS srhv: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS srhv_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Under the release bars nothing may be open, and the record check compares each figure with
+``runs/signoff.csv``; both pass. These are previews on the databases of run ``srhv_n10``,
+not the release itself, which is to come from a ``make signoff`` on a clean checkout.
+
+CI (``.ci/run``) passed on commit f933824 from a clean clone with an empty ``HOME``
+("ci: 9 passed, 0 failed", 9 minutes 21 seconds).
+
 What is left
 ------------
 
-- ``make signoff`` has not been run end to end from a clean checkout. The flow's stages
-  add up to about nine hours on this machine (the lane's flow about 2.5 hours, the top to
-  its ECO about 3 hours, the patch an hour, the three fix rounds about 20 minutes each,
-  each level's sign-off about an hour, the project's checks about 40 minutes), longer than
-  one working session here; each stage ran from committed files, in turn, in runs
-  ``srhv_n`` (synthesis to the ECO), ``srhv_n4`` (patch), ``srhv_n8``, ``srhv_n9`` and
-  ``srhv_n10`` (fix rounds). A run of commit 077ba2a from a clean clone
-  (``make signoff TOP_THREADS=12 SIGNOFF_JOBS=12``) was started after the sign-off of
-  ``srhv_n10`` and had not finished when this record was written.
+- ``make signoff`` has not been run end to end from a clean checkout. A run of commit
+  077ba2a from a clean clone (``make signoff TOP_THREADS=12 SIGNOFF_JOBS=12``) was started
+  after the sign-off of ``srhv_n10``: the lane's flow took 30 minutes, the top from
+  synthesis to its routed extraction 57 minutes (clock tree 6, global route 5, detailed
+  route 35), and it was in the top's ECO when this record was written. With the ECO and
+  patch (about an hour each), three fix rounds (about 20 minutes each), the two sign-off
+  runs (about 20 minutes and an hour) and the project's checks (about 40 minutes), it
+  takes about six and a half hours.
+- That run showed the lane's flow to be not repeatable. Its lane's clock tree stage wrote
+  a database other than the signed-off build's from the same placed database (sha256
+  8213b92dceba in both); its log differs only in ``optimize_mirroring``::
+
+     < [INFO DPL-0020] Mirrored 8135 instances
+     > [INFO DPL-0020] Mirrored 8134 instances
+
+  Two more runs of that stage from the signed-off build's placed database, side by side
+  at 6 threads (``build/an/detest1`` and ``detest2``), gave one each of the two results
+  (sha256 8ca7ed10a60e, the signed-off build's, and 0c6967418fd6, the clean clone's). From
+  there the builds differ: the clean lane's final report read +2.6 ps setup and +3.8 ps
+  hold, against +16.2 and +8.0 for the signed-off build. The top's placement and tree
+  stages run the same step. Running it on one thread, or finding which part races, is the
+  next step before a clean run of record.
 - The lane's Liberty view has scalar setup and hold arcs written at zero transition, and
   reads the top's slow spine inputs up to 25 ps better than flat timing does. The third
   round works around it with a session margin; writing the views with the transitions

@@ -23,11 +23,14 @@ every mode, no slew or capacitance miss, every port register within 48.8 ps of t
 the same databases the project's flat timing of both levels' netlists passes (+14.6 ps
 setup at SS, +8.0 ps hold at FF), as do its target check, scan shift and capture, BIST on
 the netlists, the four-state run, each lane's IR drop in place and the power report; the
-hand-off views (`make views`) were built from them. Both levels' figures are in
-`runs/signoff.csv`. Open: `make signoff` from a clean checkout (its stages add up to about
-nine hours here, longer than one working session; a run of commit 077ba2a from a clean
-clone was started and had not finished when this was written), listed in
-`signoff/pending`. The figures below come from run `srhv_n10` (commit 077ba2a) and the
+hand-off views (`make views`) were built from them, and `signoff run --release` passes on
+them at both levels (30 and 29 passed). Both levels' figures are in
+`runs/signoff.csv`. Open: `make signoff` from a clean checkout, listed in
+`signoff/pending`. A run of commit 077ba2a from a clean clone was started after run
+`srhv_n10`'s sign-off and had reached the top's ECO when this was written; its stages add
+up to about six and a half hours here. That run also showed the lane's flow to be not
+repeatable: its clock tree stage's mirroring step gave one of two results from the same
+placed database (section Open items). The figures below come from run `srhv_n10` (commit 077ba2a) and the
 lane's sign-off (commit 7166956), as the table names them. The RTL was frozen at 93d7ee2,
 and two changes have been made since, each with its reason in the specification (section
 RTL freeze).
@@ -101,15 +104,24 @@ Open:
   corners in sign-off and in flat timing on run `srhv_n10` (+38.7 ps at SS, +9.8 ps at FF
   flat).
 - `make signoff` has not been run end to end from a clean checkout (`signoff/pending`).
-  Its stages add up to about nine hours on this machine, longer than one working session
-  here: the lane's flow about 2.5 hours, the top to its ECO about 3, the patch 1, the three
-  fix rounds about 20 minutes each, each level's sign-off about an hour, the project's
-  checks about 40 minutes. Each stage and check that it calls has been run on its own from
-  committed files (the top's stages from synthesis to the ECO on run `srhv_n`, the patch
-  on run `srhv_n4`, the fix rounds on runs `srhv_n8` to `srhv_n10`), and the hand-off
-  views (`make views`, 6 minutes) were built from run `srhv_n10`'s final databases and the
-  lane's. A run of commit 077ba2a from a clean clone was started after run `srhv_n10` and
-  had not finished when this was written.
+  Each stage and check that it calls has been run on its own from committed files (the
+  top's stages from synthesis to the ECO on run `srhv_n`, the patch on run `srhv_n4`, the
+  fix rounds on runs `srhv_n8` to `srhv_n10`), and the hand-off views (`make views`,
+  6 minutes) were built from run `srhv_n10`'s final databases and the lane's. A run of
+  commit 077ba2a from a clean clone (`make signoff TOP_THREADS=12 SIGNOFF_JOBS=12`) was
+  started after run `srhv_n10`'s sign-off: the lane's flow took 30 minutes, the top from
+  synthesis to its routed extraction 57 minutes, and it was in the top's ECO when this was
+  written. With the ECO and patch (about an hour each), three fix rounds (about 20 minutes
+  each), both sign-off runs (about 20 minutes and an hour) and the project's checks
+  (about 40 minutes), it takes about six and a half hours.
+- The lane's flow is not repeatable. From the same placed database and the same scripts,
+  two runs of its clock tree stage at 6 threads mirrored 8,135 and 8,134 cells in
+  `optimize_mirroring` (`DPL-0020`) and wrote different databases; the signed-off lane
+  build has the first, the clean clone's lane the second, and from there on the two
+  differ (the clean lane's final report read +2.6 ps setup and +3.8 ps hold, against
+  +16.2 and +8.0 for the signed-off build). The top's placement and tree stages run the
+  same step. Running it on one thread, or finding which part races, has not been done;
+  until then a rebuild can differ from the run of record.
 - Placed cells: about 168,000 are projected against the target of about 210,000. The lane's
   function needs about half of the 24,000 cells that were estimated for it, and no logic is
   added to reach a size. Eight lanes remain nearer the target than six.
