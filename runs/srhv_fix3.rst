@@ -209,9 +209,16 @@ What is left
   at 6 threads (``build/an/detest1`` and ``detest2``), gave one each of the two results
   (sha256 8ca7ed10a60e, the signed-off build's, and 0c6967418fd6, the clean clone's). From
   there the builds differ: the clean lane's final report read +2.6 ps setup and +3.8 ps
-  hold, against +16.2 and +8.0 for the signed-off build. The top's placement and tree
-  stages run the same step. Running it on one thread, or finding which part races, is the
-  next step before a clean run of record.
+  hold, against +16.2 and +8.0 for the signed-off build. Three more runs with
+  ``set_thread_count 1`` just before ``optimize_mirroring`` (``detest3`` to ``detest5``)
+  still gave both results (8,135, 8,134 and 8,135 cells), so the step is not repeatable
+  on one thread either; three runs with the step left out (``detest6`` to ``detest8``,
+  scripts under ``build/an``) wrote the same database each time (sha256 4af9e108cda8).
+  The step takes 1.4% off the lane's wire length there (161,108.8 to 158,860.0 um of
+  HPWL). The top's placement and tree stages, and the lane's placement stage, run the same
+  step. Leaving it out of the flow changes every stage after it at both levels, so it was
+  not done while the clean run above was under way; it is the next step if that run does
+  not pass, and the record says so here.
 - The lane's Liberty view has scalar setup and hold arcs written at zero transition, and
   reads the top's slow spine inputs up to 25 ps better than flat timing does. The third
   round works around it with a session margin; writing the views with the transitions

@@ -119,9 +119,11 @@ Open:
   `optimize_mirroring` (`DPL-0020`) and wrote different databases; the signed-off lane
   build has the first, the clean clone's lane the second, and from there on the two
   differ (the clean lane's final report read +2.6 ps setup and +3.8 ps hold, against
-  +16.2 and +8.0 for the signed-off build). The top's placement and tree stages run the
-  same step. Running it on one thread, or finding which part races, has not been done;
-  until then a rebuild can differ from the run of record.
+  +16.2 and +8.0 for the signed-off build). It did so on one thread too, and three runs
+  without the step wrote the same database each time (record `srhv_fix3`). The top's
+  placement and tree stages and the lane's placement run the same step. The flow still
+  has it, since leaving it out changes every later stage at both levels; until it goes,
+  a rebuild can differ from the run of record.
 - Placed cells: about 168,000 are projected against the target of about 210,000. The lane's
   function needs about half of the 24,000 cells that were estimated for it, and no logic is
   added to reach a size. Eight lanes remain nearer the target than six.
