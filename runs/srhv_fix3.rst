@@ -218,7 +218,7 @@ What is left
   HPWL). The top's placement and tree stages, and the lane's placement stage, run the same
   step. Leaving it out of the flow changes every stage after it at both levels, so it was
   not done while the clean run above was under way; it is the next step if that run does
-  not pass, and the record says so here.
+  not pass.
 - The lane's Liberty view has scalar setup and hold arcs written at zero transition, and
   reads the top's slow spine inputs up to 25 ps better than flat timing does. The third
   round works around it with a session margin; writing the views with the transitions
