@@ -185,7 +185,9 @@ Under the release bars nothing may be open, and the record check compares each f
 not the release itself, which is to come from a ``make signoff`` on a clean checkout.
 
 CI (``.ci/run``) passed on commit f933824 from a clean clone with an empty ``HOME``
-("ci: 9 passed, 0 failed", 9 minutes 21 seconds).
+("ci: 9 passed, 0 failed", 9 minutes 21 seconds), and again on commit 38288ed, which
+changed only documents since (9 passed, 11 minutes 56 seconds on six cores beside the
+clean run).
 
 What is left
 ------------
@@ -194,10 +196,10 @@ What is left
   077ba2a from a clean clone (``make signoff TOP_THREADS=12 SIGNOFF_JOBS=12``) was started
   after the sign-off of ``srhv_n10``: the lane's flow took 30 minutes, the top from
   synthesis to its routed extraction 57 minutes (clock tree 6, global route 5, detailed
-  route 35), and it was in the top's ECO when this record was written. With the ECO and
-  patch (about an hour each), three fix rounds (about 20 minutes each), the two sign-off
-  runs (about 20 minutes and an hour) and the project's checks (about 40 minutes), it
-  takes about six and a half hours.
+  route 35), the ECO 62 minutes (0 router violations left), and it was in the top's patch
+  stage when this record was written. With the patch (about an hour), three fix rounds
+  (about 20 minutes each), the two sign-off runs (about 20 minutes and an hour) and the
+  project's checks (about 40 minutes), it takes about six and a half hours.
 - That run showed the lane's flow to be not repeatable. Its lane's clock tree stage wrote
   a database other than the signed-off build's from the same placed database (sha256
   8213b92dceba in both); its log differs only in ``optimize_mirroring``::
