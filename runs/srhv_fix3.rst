@@ -226,4 +226,5 @@ What is left
   round works around it with a session margin; writing the views with the transitions
   that the top gives would change the lane's views and so every top stage after them.
 - The SS port register figure has 1.2 ps to spare (48.8 ps against 50), on a top register
-  that the fix rounds have not moved.
+  (``u_ingress.lane_valid[0]``) that the fix rounds moved only with every other top
+  register.

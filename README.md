@@ -82,7 +82,8 @@ Open:
   +15.3 ps, hold +10.2 ps). A build without the root stage (`srhv_n10a`) passed flat
   timing and still missed the port register target (58.8 ps at FF).
 - The port register figure at SS, 48.8 ps against 50, has 1.2 ps to spare, on a top
-  register (`u_ingress.lane_valid[0]`) that no fix round moved.
+  register (`u_ingress.lane_valid[0]`, 643.5 ps against the mean of 594.7) that the fix
+  rounds moved only with every other top register.
 - The lane's Liberty view has scalar setup and hold arcs written at zero transition; it
   read the top's slow spine inputs up to 25 ps better than flat timing did. The third fix
   round works with a margin for it in its own session. Writing the lane's views with the
