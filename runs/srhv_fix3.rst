@@ -196,9 +196,10 @@ What is left
   077ba2a from a clean clone (``make signoff TOP_THREADS=12 SIGNOFF_JOBS=12``) was started
   after the sign-off of ``srhv_n10``: the lane's flow took 30 minutes, the top from
   synthesis to its routed extraction 57 minutes (clock tree 6, global route 5, detailed
-  route 35), the ECO 62 minutes (0 router violations left), and it was in the top's patch
-  stage when this record was written. With the patch (about an hour), three fix rounds
-  (about 20 minutes each), the two sign-off runs (about 20 minutes and an hour) and the
+  route 35), the ECO 62 minutes and the patch 45 (0 router violations left after each; the
+  first fix round read -52.3 ps of setup at SS on the patched database and +15.4 ps after
+  its repair, before routing), and it was in that round when this record was written.
+  With the three fix rounds (about 20 minutes each), the two sign-off runs (about 20 minutes and an hour) and the
   project's checks (about 40 minutes), it takes about six and a half hours.
 - That run showed the lane's flow to be not repeatable. Its lane's clock tree stage wrote
   a database other than the signed-off build's from the same placed database (sha256

@@ -27,7 +27,7 @@ hand-off views (`make views`) were built from them, and `signoff run --release` 
 them at both levels (30 and 29 passed). Both levels' figures are in
 `runs/signoff.csv`. Open: `make signoff` from a clean checkout, listed in
 `signoff/pending`. A run of commit 077ba2a from a clean clone was started after run
-`srhv_n10`'s sign-off and was in the top's patch stage when this was written; its stages add
+`srhv_n10`'s sign-off and was in the top's first fix round when this was written; its stages add
 up to about six and a half hours here. That run also showed the lane's flow to be not
 repeatable: its clock tree stage's mirroring step gave one of two results from the same
 placed database (section Open items). The figures below come from run `srhv_n10` (commit 077ba2a) and the
@@ -111,9 +111,9 @@ Open:
   6 minutes) were built from run `srhv_n10`'s final databases and the lane's. A run of
   commit 077ba2a from a clean clone (`make signoff TOP_THREADS=12 SIGNOFF_JOBS=12`) was
   started after run `srhv_n10`'s sign-off: the lane's flow took 30 minutes, the top from
-  synthesis to its routed extraction 57 minutes, its ECO 62 minutes (0 router violations),
-  and it was in the top's patch stage when this was written. With the patch (about an
-  hour), three fix rounds (about 20 minutes each), both sign-off runs (about 20 minutes and
+  synthesis to its routed extraction 57 minutes, its ECO 62 minutes and its patch 45
+  (0 router violations after each), and it was in the first fix round when this was
+  written. With three fix rounds (about 20 minutes each), both sign-off runs (about 20 minutes and
   an hour) and the project's checks (about 40 minutes), it takes about six and a half
   hours.
 - The lane's flow is not repeatable. From the same placed database and the same scripts,
