@@ -28,7 +28,12 @@ check_openroad := openroad -threads 2 -no_init -no_splash -exit
 # Every step runs, so that one run shows every failure. A level counts only
 # with SIGNOFF PASS, since OPEN also exits with 0. The sign-off runs stay on
 # a line without $(MAKE), which make -n would execute.
-signoff: lane-final lane-gds lane-views $(SIGNOFF_TOP_TARGETS)
+#
+# The top is built by a make of its own, started once the lane's views and
+# GDS are there: its stage hashes start from theirs, and make computes them
+# when it starts.
+signoff: lane-final lane-gds lane-views
+	$(MAKE) --no-print-directory $(SIGNOFF_TOP_TARGETS)
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/signoff_failed.txt
 	@for config in signoff/srhv_lane.toml signoff/srhv.toml; do \

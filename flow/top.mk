@@ -100,7 +100,18 @@ top-gds: $(TOP_STAMPS)/gds.$(TOP_GDS_HASH)
 # Lane views
 # The lane's flow rewrites its views while it works, so every top stage reads
 # one copy, taken when their content changes.
+# Every stage's hash starts from this one, which make takes when it starts.
+# Views that are missing then, or have changed since, would stamp the top
+# with a hash that the next make does not find, and every top stage would
+# run again: the recipe stops instead, and make must be run again once the
+# lane's views are there (make signoff builds the top in a make of its own,
+# after the lane).
 $(TOP_STAMPS)/views.$(TOP_VIEWS_HASH): $(call top_stale,$(LANE_LEF))
+	@for f in $(TOP_LANE_VIEWS); do \
+	  test -f $$f || { echo "top: $$f is missing: build the lane's views first (make lane-views)"; exit 1; }; \
+	done
+	@test "$(call top_hash,$(TOP_LANE_VIEWS),)" = "$(TOP_VIEWS_HASH)" || \
+	  { echo "top: the lane's views changed after make started: run make again"; exit 1; }
 	rm -f $(TOP_STAMPS)/views.*
 	mkdir -p $(TOP_LANE_DIR) $(TOP_STAMPS)
 	cp $(TOP_LANE_VIEWS) $(TOP_LANE_DIR)/
@@ -169,7 +180,11 @@ $(eval $(call top_stage,fix3,$(TOP_FIX3_HASH),$(TOP_STAMPS)/fix3_rc.$(TOP_FIX3_R
 $(eval $(call top_stage,final,$(TOP_FINAL_HASH),$(TOP_STAMPS)/fix3.$(TOP_FIX3_HASH),5_7_fix3.odb,6_final.odb))
 
 # GDS, with the lane's own GDS copied when its content changes
+# The same guard as for the views, on the lane's GDS
 $(TOP_STAMPS)/lane_gds.$(TOP_LANE_GDS_HASH): $(call top_stale,$(TOP_LANE_GDS))
+	@test -f $(LANE_GDS) || { echo "top: $(LANE_GDS) is missing: build the lane's GDS first (make lane-gds)"; exit 1; }
+	@test "$(call top_hash,$(LANE_GDS),)" = "$(TOP_LANE_GDS_HASH)" || \
+	  { echo "top: the lane's GDS changed after make started: run make again"; exit 1; }
 	rm -f $(TOP_STAMPS)/lane_gds.*
 	mkdir -p $(TOP_LANE_DIR) $(TOP_STAMPS)
 	cp $(LANE_GDS) $(TOP_LANE_GDS)

@@ -55,7 +55,9 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 40
 repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring: in the lane's clock tree stage it gave one of two
+# databases from the same input, on one thread too, so a rebuild differed
+# from the run of record; without it, runs repeat.
 check_placement -verbose
 global_connect
 

@@ -28,11 +28,13 @@ report_checks -path_delay max -corner ss -group_path_count 10 -digits 3 > $repor
 report_checks -path_delay min -corner ff -group_path_count 10 -digits 3 > $reports/11_eco_before_hold_ff.rpt
 report_check_types -max_slew -max_capacitance -violators > $reports/11_eco_before_electrical.rpt
 
-if {$setup_slack >= 0 && $hold_slack >= 0 && !$slew_misses && !$cap_misses} {
-  puts "ECO: nothing to repair"
-  write_db $::env(LANE_BUILD)/11_eco.odb
-  exit
-}
+# The repair always runs. The lane is routed again from its guides below, and
+# wires that come out longer than before put pins over the 320 ps slew limit
+# that had been under it (a rebuild left 9 pins at up to 345 ps on one
+# 64-sink net after an ECO without margin), so slew and capacitance are
+# repaired with a 20% margin, as at global route. Hold gets 10 ps, since hold
+# inside a lane read up to 6 ps worse in flat timing of both levels than in
+# the lane alone.
 
 # Repair
 set masters {}
@@ -42,9 +44,9 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 40
+repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 40
 
 # Cells that kept their master are locked while the new and resized ones
 # are legalized, so that the timed placement stays as it was.

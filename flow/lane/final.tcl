@@ -29,3 +29,14 @@ report_tns -max -digits 3
 report_tns -min -digits 3
 report_clock_skew -digits 3
 report_design_area
+
+# A slew or capacitance miss stops the flow here, before the top is built
+# on this lane's views, since sign-off would fail the lane on it.
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+puts "final: $slew_misses slew and $cap_misses capacitance misses on extracted parasitics"
+if {$slew_misses || $cap_misses} {
+  # The database goes too, so that make does not take the stage as done
+  file delete $::env(LANE_BUILD)/final.odb $::env(LANE_BUILD)/final.def $::env(LANE_BUILD)/final.v
+  utl::error FLW 711 "the final lane has $slew_misses slew and $cap_misses capacitance misses, see reports/final_electrical.rpt"
+}

@@ -125,7 +125,9 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring: in the lane's clock tree stage it gave one of two
+# databases from the same input, on one thread too, so a rebuild differed
+# from the run of record; without it, runs repeat.
 check_placement -verbose
 
 estimate_parasitics -placement
