@@ -1,0 +1,99 @@
+Builds from a clean checkout (runs srhv_clean1, srhv_clean2 and srhv_clean3)
+============================================================================
+
+This record follows record ``srhv_fix3``. Run ``srhv_n10`` passed both levels' sign-off
+and every project check, but it was built stage by stage over several sessions, and
+``make signoff`` had not been run end to end from a clean checkout. Each run here starts
+from a fresh clone with ``build`` pointing at an empty folder.
+
+Run srhv_clean1 (commit 077ba2a)
+--------------------------------
+
+``make signoff TOP_THREADS=12 SIGNOFF_JOBS=12`` from a clone of 077ba2a, started
+2026-12-27 20:24. Stage times, from the file dates of its databases:
+
+- the lane's flow to its views: 30 minutes (20:24 to 20:55);
+- the top from synthesis to its routed extraction: 57 minutes; ECO 62 minutes, patch
+  45 minutes, each with 0 router violations.
+
+The session ended during the top's first fix round and cut the run. The same command was
+started again on 2026-12-28 at 00:03, and make rebuilt the top from synthesis. The cause
+is in ``flow/top.mk``: every top stage's hash starts from a hash of the lane's views, and
+make computes it when it starts, which in the first run was before the lane's flow had
+written them. The stamps of the first run therefore carried the hash of three missing
+files, which the resumed make, with the views present, did not find. The lane's own
+stamps are taken from file content when each target is checked, and its flow did not run
+again.
+
+While the top was being rebuilt, the lane of this run was given the sign-off command on
+its own (``signoff run signoff/srhv_lane.toml -j 3 --out build/probe_lane``, 25 minutes):
+
+::
+
+   FAIL  electrical   10 of 19 items passed, 588 s
+           fail slew/func/SS: 7 pins over; worst _12688_/C 0.339 ns (at most 0.32), _11716_/C 0.3389 ns (at most 0.32)
+           fail slew/func/FF: 9 pins over; worst _12688_/C 0.3452 ns (at most 0.32), _11716_/C 0.3451 ns (at most 0.32)
+   SIGNOFF FAIL srhv_lane (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup read +4.5 ps and hold +3.8 ps (the signed-off lane build: +16.6 and +8.0). Every pin
+over the limit is on one net, ``net3464``, which the placement stage's repair gave to a
+``BUFx10`` (``place3469``) with 64 sinks. The lane's ECO stage had found 3 slew misses on
+the routed lane, repaired them with ``repair_design`` without a margin, and then routed
+the whole lane again from its guides, after which 9 pins were over 320 ps; the final
+stage reported them and went on. This lane came from the other result of the clock tree
+stage's ``optimize_mirroring`` (record ``srhv_fix3``): the flow was not repeatable, and
+this result was not signable.
+
+The run was stopped at 00:29 (its own process group), since its top was being built on a
+lane that fails sign-off.
+
+Changes (commit 791647c)
+------------------------
+
+- ``optimize_mirroring`` is left out at both levels (the lane's placement and clock tree
+  stages, the top's placement and clock tree stages), since it gave one of two databases
+  from the same input, on one thread too.
+- The lane's ECO stage always repairs, with a 20% slew and capacitance margin (as its
+  global-route stage) and a 10 ps hold margin in place of 5, since hold inside a lane can
+  read a few ps worse in flat timing of both levels than in the lane alone.
+- The lane's final stage stops with ``FLW-0711`` on any slew or capacitance miss on the
+  extracted lane, and deletes the final database so that make does not take the stage as
+  done. On run ``srhv_clean1``'s ECO database it stopped as it should::
+
+     final: 9 slew and 0 capacitance misses on extracted parasitics
+     [ERROR FLW-0711] the final lane has 9 slew and 0 capacitance misses, see reports/final_electrical.rpt
+
+- The top's stamps for the lane's views and GDS stop when the files are missing, or when
+  their content differs from the hash that make took when it started; ``make signoff``
+  builds the top in a make of its own once the lane's views and GDS are there. Both stops
+  were seen once on a bad input: ``make top-synth`` in an empty build folder
+  (``top: build/srhv_lane/views/srhv_lane.lef is missing: build the lane's views first``)
+  and the views stamp with a wrong hash given on the command line
+  (``top: the lane's views changed after make started: run make again``).
+
+Run srhv_clean3 (lane only, commit 791647c)
+-------------------------------------------
+
+A second clone of 791647c built the lane alone (``make lane-final lane-gds lane-views``)
+side by side with run ``srhv_clean2``, to see whether the lane's flow now repeats. Through
+the clock tree stage, each database has the same checksum in both runs. The global-route
+databases' checksums differ, while the DEF and the route guides written from them are
+identical byte for byte, so the difference is in data that the DEF does not carry. The
+synthesized netlists differ only in the source paths of their attributes (the clones'
+folder names). From the detailed route on, the databases are the same again: the routed,
+ECO and final databases, the final DEF and netlist, and every hand-off view (LEF, Liberty
+at SS, TT and FF, netlist, SDC) have equal checksums in both runs. The two GDS files
+differ in 254 bytes, all of them in the date fields of the library's and the 126
+structures' header records (``BGNLIB``, ``BGNSTR``); every other record is equal. The
+extraction written after detailed routing differs in its header's date. The run took
+35 minutes (00:32 to 01:07, 6 threads).
+
+The lane's ECO found it with setup +11.8 ps, hold +4.8 ps and no slew or capacitance
+miss, repaired, and routed it again; the final stage read setup +11.0 ps, hold +8.8 ps and
+no slew or capacitance miss on the extracted lane.
+
+Run srhv_clean2 (commit 791647c)
+--------------------------------
+
+``make signoff TOP_THREADS=12 SIGNOFF_JOBS=12`` from a clone of 791647c with an empty
+build folder, started 2026-12-28 at 00:32.

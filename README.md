@@ -9,9 +9,13 @@ ASAP7 at 1.0 GHz as eight hardened lanes of three SRAM macros each under one top
 
 ![Final top of run srhv_n10: eight lanes (light blue) on both sides of the spine, the ingress fence at the west end and the counters and egress fences at the east end](runs/srhv_final.png)
 
-**Status: both levels have a whole sign-off run with SIGNOFF PASS, and every one of the
-project's own checks passes on the top's final databases; `make signoff` has not yet been
-run end to end from a clean checkout, so the design is not released.**
+**Status: not signed off from a clean checkout yet. Run `srhv_n10` (flow of commit
+077ba2a) passes the whole sign-off run at both levels and every one of the project's own
+checks, but it was built stage by stage, and the first `make signoff` from a clean
+checkout (run `srhv_clean1`, commit 077ba2a) built a lane that fails sign-off; the flow
+was changed for it (commit 791647c), and a `make signoff` of that commit from a clean
+checkout (run `srhv_clean2`) was running when this was written.**
+
 The lane partition's run is on commit 7166956 (28 passed; record `srhv_lane_signoff`). The
 top's is run `srhv_n10` (record `srhv_fix3`; flow of commit 077ba2a): `make top-gds` to a
 final database and GDS through the ECO, the patch and three rounds of a fix stage that
@@ -24,16 +28,25 @@ the same databases the project's flat timing of both levels' netlists passes (+1
 setup at SS, +8.0 ps hold at FF), as do its target check, scan shift and capture, BIST on
 the netlists, the four-state run, each lane's IR drop in place and the power report; the
 hand-off views (`make views`) were built from them, and `signoff run --release` passes on
-them at both levels (30 and 29 passed). Both levels' figures are in
-`runs/signoff.csv`. Open: `make signoff` from a clean checkout, listed in
-`signoff/pending`. A run of commit 077ba2a from a clean clone was started after run
-`srhv_n10`'s sign-off and was in the top's first fix round when this was written; its stages add
-up to about six and a half hours here. That run also showed the lane's flow to be not
-repeatable: its clock tree stage's mirroring step gave one of two results from the same
-placed database (section Open items). The figures below come from run `srhv_n10` (commit 077ba2a) and the
-lane's sign-off (commit 7166956), as the table names them. The RTL was frozen at 93d7ee2,
-and two changes have been made since, each with its reason in the specification (section
-RTL freeze).
+them at both levels (30 and 29 passed). Both levels' figures are in `runs/signoff.csv`.
+
+Open: `make signoff` from a clean checkout, listed in `signoff/pending` (record
+`srhv_clean`). Run `srhv_clean1` (commit 077ba2a) showed three faults of the flow, each
+fixed in commit 791647c: the lane's clock tree stage was not repeatable
+(`optimize_mirroring` gave one of two databases from the same input), and this run's lane
+took the other result and failed the sign-off command's electrical check (9 pins over the
+320 ps slew limit, at up to 345 ps, on one 64-sink net); the lane's ECO repaired slew with
+no margin before routing the lane again; and the top's stage stamps had been taken before
+the lane's views existed, so a resumed run built the whole top again. With the step left
+out, two builds of the lane from clean clones of 791647c (runs `srhv_clean2` and
+`srhv_clean3`) wrote the same final database, DEF, netlist and views, and the lane passes
+the sign-off command (29 passed, setup +15.4 ps, hold +6.8 ps). The top of run
+`srhv_clean2` was being built when this was written; its stages take about four and a
+half hours, and both sign-off runs and the checks about two more. The figures below come
+from run `srhv_n10` (commit 077ba2a) and the lane's sign-off (commit 7166956), as the
+table names them; HEAD's flow differs from the one that built them (commit 791647c). The
+RTL was frozen at 93d7ee2, and two changes have been made since, each with its reason in
+the specification (section RTL freeze).
 
 ## Targets
 
@@ -104,28 +117,21 @@ Open:
 - The counters' scan links were not reordered after the tree; shift hold passes at both
   corners in sign-off and in flat timing on run `srhv_n10` (+38.7 ps at SS, +9.8 ps at FF
   flat).
-- `make signoff` has not been run end to end from a clean checkout (`signoff/pending`).
-  Each stage and check that it calls has been run on its own from committed files (the
-  top's stages from synthesis to the ECO on run `srhv_n`, the patch on run `srhv_n4`, the
-  fix rounds on runs `srhv_n8` to `srhv_n10`), and the hand-off views (`make views`,
-  6 minutes) were built from run `srhv_n10`'s final databases and the lane's. A run of
-  commit 077ba2a from a clean clone (`make signoff TOP_THREADS=12 SIGNOFF_JOBS=12`) was
-  started after run `srhv_n10`'s sign-off: the lane's flow took 30 minutes, the top from
-  synthesis to its routed extraction 57 minutes, its ECO 62 minutes and its patch 45
-  (0 router violations after each), and it was in the first fix round when this was
-  written. With three fix rounds (about 20 minutes each), both sign-off runs (about 20 minutes and
-  an hour) and the project's checks (about 40 minutes), it takes about six and a half
+- `make signoff` has not yet passed end to end from a clean checkout (`signoff/pending`,
+  record `srhv_clean`). Run `srhv_clean1` (commit 077ba2a) built the lane in 30 minutes
+  and the top to its routed extraction in 57, its ECO in 62 and its patch in 45 (0 router
+  violations after each); it was cut by the end of a session in the first fix round, and
+  its lane failed the sign-off command's electrical check when that was run on it alone.
+  Run `srhv_clean2` (commit 791647c, `make signoff TOP_THREADS=12 SIGNOFF_JOBS=12`,
+  started 2026-12-28 00:32) had built its lane in 35 minutes and was in the top's stages
+  when this was written.
+- The lane's flow was not repeatable up to commit 077ba2a: from the same placed database,
+  two runs of its clock tree stage mirrored 8,135 and 8,134 cells in
+  `optimize_mirroring` (`DPL-0020`), on one thread too. The step is gone from both levels
+  in commit 791647c. Two lane builds of that commit from clean clones wrote the same
+  databases from the detailed route on, and the same DEF, netlist and views; the top's
+  repeatability has not been tried, since each of its builds takes about four and a half
   hours.
-- The lane's flow is not repeatable. From the same placed database and the same scripts,
-  two runs of its clock tree stage at 6 threads mirrored 8,135 and 8,134 cells in
-  `optimize_mirroring` (`DPL-0020`) and wrote different databases; the signed-off lane
-  build has the first, the clean clone's lane the second, and from there on the two
-  differ (the clean lane's final report read +2.6 ps setup and +3.8 ps hold, against
-  +16.2 and +8.0 for the signed-off build). It did so on one thread too, and three runs
-  without the step wrote the same database each time (record `srhv_fix3`). The top's
-  placement and tree stages and the lane's placement run the same step. The flow still
-  has it, since leaving it out changes every later stage at both levels; until it goes,
-  a rebuild can differ from the run of record.
 - Placed cells: about 168,000 are projected against the target of about 210,000. The lane's
   function needs about half of the 24,000 cells that were estimated for it, and no logic is
   added to reach a size. Eight lanes remain nearer the target than six.
