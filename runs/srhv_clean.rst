@@ -92,6 +92,14 @@ The lane's ECO found it with setup +11.8 ps, hold +4.8 ps and no slew or capacit
 miss, repaired, and routed it again; the final stage read setup +11.0 ps, hold +8.8 ps and
 no slew or capacitance miss on the extracted lane.
 
+The sign-off command on this lane (``signoff run signoff/srhv_lane.toml -j 3 --out
+build/probe_lane`` in the clone of run ``srhv_clean3``, 20 minutes)::
+
+   SIGNOFF PASS srhv_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +15.4 ps, hold +6.8 ps, 20.23 mW. That run wrote no record row; the row comes
+from the run inside ``make signoff``.
+
 Run srhv_clean2 (commit 791647c)
 --------------------------------
 
