@@ -105,3 +105,57 @@ Run srhv_clean2 (commit 791647c)
 
 ``make signoff TOP_THREADS=12 SIGNOFF_JOBS=12`` from a clone of 791647c with an empty
 build folder, started 2026-12-28 at 00:32.
+
+Stage times so far, from the file dates of its databases: the lane and the top's
+synthesis to 01:07; the top from there to its routed extraction 54 minutes (02:01), its
+ECO 72 minutes (03:13, 0 router violations), its patch 60 minutes (04:15, 0), the first
+fix round 21 minutes (04:38) and the second 22 minutes (05:01, 0 after each); the third
+fix round started at 05:02.
+
+The top closes less well than run ``srhv_n10``'s, stage by stage (the flow's own
+figures on its routed parasitics, setup at SS and hold at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, on the routed input
+     - ``srhv_clean2``
+     - ``srhv_n10`` (and ``srhv_n``, ``srhv_n9`` before it)
+   * - ECO
+     - -162.5 / -35.4 ps, 840 slew misses
+     - -152.7 / -16.4 ps, 501 slew misses
+   * - patch
+     - -53.3 / -18.3 ps, 147 slew misses
+     - -35.3 / -1.3 ps, 22 slew misses
+   * - first fix round
+     - -90.7 / +4.5 ps, 43 slew misses
+     - -27.5 / +7.3 ps, 2 slew misses
+   * - second fix round
+     - -46.2 / -0.7 ps, 24 slew misses
+     - +10.3 / +3.2 ps, 6 slew misses
+   * - third fix round
+     - -34.2 / +10.0 ps, 10 slew misses; after its repair, estimated without the
+       changed nets' wires, +15.1 / +10.1 ps and 15 slew misses
+     - +9.3 / +5.1 ps, 0 slew misses
+
+What the third round read on the second round's routed result:
+
+- Slew: the misses are at scan inputs of ingress registers driven by hold buffers
+  (``u_ingress.lane_data[495]/SI`` 374 ps, after ``hold5381``) and at the third spine
+  repeaters of return bits (``spine_rep_607_3/A`` 355 ps). Those repeaters sit at
+  x = 509 um and are driven from repair buffers at x = 377 to 399 um, 110 to 130 um of
+  wire away; the second round had made 43 such drivers ``BUFx16f``, and the misses came
+  back after its routing. The repair's estimate, made without the changed nets' wires,
+  reads these nets better than their routed wires.
+- Port registers: the round predicted the lanes' port registers at 5.2 to 62.0 ps after
+  the top's mean at SS and 35.3 to 75.8 ps at FF (``srhv_n10``: -3.2 to 49.2 and 19.4 to
+  58.8), so one root stage (+24.3 ps at SS, +14.1 at FF) could not bring every lane
+  within 45 ps at both corners, and the round added none. The lanes run later at FF than
+  at SS against the top's registers because their trunk is mostly wire and the register
+  tree mostly cells; this lane's views put its clock insertion 5 to 10 ps later at SS and
+  4 to 5 ps later at FF than the signed-off lane's.
+
+With these, run ``srhv_clean2`` is not expected to pass the top's sign-off (the electrical
+check and the port register spread of the clock check) or the project's ``check-targets``.
+It was left running at the end of the session and will be cut there.
+

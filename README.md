@@ -13,8 +13,10 @@ ASAP7 at 1.0 GHz as eight hardened lanes of three SRAM macros each under one top
 077ba2a) passes the whole sign-off run at both levels and every one of the project's own
 checks, but it was built stage by stage, and the first `make signoff` from a clean
 checkout (run `srhv_clean1`, commit 077ba2a) built a lane that fails sign-off; the flow
-was changed for it (commit 791647c), and a `make signoff` of that commit from a clean
-checkout (run `srhv_clean2`) was running when this was written.**
+was changed for it (commit 791647c), and the `make signoff` of that commit from a clean
+checkout (run `srhv_clean2`) builds a lane that passes sign-off and a top that its own fix
+rounds leave with slew misses and lanes' port registers up to about 76 ps after the mean
+at FF (at most 50), so it is not expected to pass.**
 
 The lane partition's run is on commit 7166956 (28 passed; record `srhv_lane_signoff`). The
 top's is run `srhv_n10` (record `srhv_fix3`; flow of commit 077ba2a): `make top-gds` to a
@@ -41,8 +43,12 @@ the lane's views existed, so a resumed run built the whole top again. With the s
 out, two builds of the lane from clean clones of 791647c (runs `srhv_clean2` and
 `srhv_clean3`) wrote the same final database, DEF, netlist and views, and the lane passes
 the sign-off command (29 passed, setup +15.4 ps, hold +6.8 ps). The top of run
-`srhv_clean2` was being built when this was written; its stages take about four and a
-half hours, and both sign-off runs and the checks about two more. The figures below come
+`srhv_clean2` closes less well than `srhv_n10`'s at every stage (after its second fix
+round: setup -46.2 ps, 24 slew misses, against +10.3 ps and 6), and its third fix round
+predicted the lanes' port registers 5 to 62 ps after the top's mean at SS and 35 to 76 ps
+at FF, which one root stage of the register tree cannot bring within 45 ps at both
+corners (record `srhv_clean`). That run was in its third fix round when this was
+written. The figures below come
 from run `srhv_n10` (commit 077ba2a) and the lane's sign-off (commit 7166956), as the
 table names them; HEAD's flow differs from the one that built them (commit 791647c). The
 RTL was frozen at 93d7ee2, and two changes have been made since, each with its reason in
@@ -123,8 +129,15 @@ Open:
   violations after each); it was cut by the end of a session in the first fix round, and
   its lane failed the sign-off command's electrical check when that was run on it alone.
   Run `srhv_clean2` (commit 791647c, `make signoff TOP_THREADS=12 SIGNOFF_JOBS=12`,
-  started 2026-12-28 00:32) had built its lane in 35 minutes and was in the top's stages
-  when this was written.
+  started 2026-12-28 00:32) built its lane, which passes sign-off, and its top through the
+  ECO (72 minutes), the patch (60) and two fix rounds (about 22 each), each with 0 router
+  violations. Its top does not close: slew misses at ingress scan inputs behind hold
+  buffers and at return spine repeaters driven over 110 to 130 um, which come back after
+  each round's routing, and the lanes' port registers later than the mean at FF by up to
+  about 76 ps (predicted by the third round). The causes, not yet fixed, are that the
+  rounds' repair reads the changed nets without their wires, and that the lanes' clock
+  trunk at the top is mostly wire while the register tree is mostly cells, so the lanes
+  fall further behind at FF than at SS.
 - The lane's flow was not repeatable up to commit 077ba2a: from the same placed database,
   two runs of its clock tree stage mirrored 8,135 and 8,134 cells in
   `optimize_mirroring` (`DPL-0020`), on one thread too. The step is gone from both levels
