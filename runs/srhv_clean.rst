@@ -155,7 +155,23 @@ What the third round read on the second round's routed result:
   tree mostly cells; this lane's views put its clock insertion 5 to 10 ps later at SS and
   4 to 5 ps later at FF than the signed-off lane's.
 
-With these, run ``srhv_clean2`` is not expected to pass the top's sign-off (the electrical
-check and the port register spread of the clock check) or the project's ``check-targets``.
-It was left running at the end of the session and will be cut there.
+The third round routed its 74 changed nets with 0 violations, and the final database and
+GDS followed (05:24). ``make signoff`` then started the lane's sign-off run; it was
+stopped at 05:25 (its own process group), since that lane had passed already on the
+identical build of run ``srhv_clean3``, and the top's timing group was run alone on the
+final database instead (``signoff run signoff/srhv.toml --only timing -j 12 --out
+build/probe_top_timing``)::
+
+   FAIL  electrical   10 of 19 items passed, 1599 s
+           fail slew/func/SS: 10 pins over; worst spine_rep_607_3/A 0.3552 ns (at most 0.32), u_ingress.lane_data[495]$_DFF_P_/SI 0.3533 ns (at most 0.32)
+           fail slew/func/FF: 4 pins over; worst spine_rep_607_3/A 0.3525 ns (at most 0.32), spine_rep_495_3/A 0.33 ns (at most 0.32)
+   PASS  parasitics   3 of 3 items passed, 1601 s
+   PASS  corners      14 of 14 items passed, 1602 s
+   PASS  slack        45 of 45 items passed, 1602 s
+
+The same misses in shift and capture. The clock check (port registers against the mean)
+had not ended when the session closed, so this record has no figure for it. Run
+``srhv_clean2`` therefore fails the top's sign-off on slew, and is not the clean-checkout
+run that closes the design. ``make signoff TOP_THREADS=12 SIGNOFF_JOBS=12`` in its clone
+would resume at the sign-off runs, since every stage's stamp is there.
 

@@ -15,8 +15,9 @@ checks, but it was built stage by stage, and the first `make signoff` from a cle
 checkout (run `srhv_clean1`, commit 077ba2a) built a lane that fails sign-off; the flow
 was changed for it (commit 791647c), and the `make signoff` of that commit from a clean
 checkout (run `srhv_clean2`) builds a lane that passes sign-off and a top that its own fix
-rounds leave with slew misses and lanes' port registers up to about 76 ps after the mean
-at FF (at most 50), so it is not expected to pass.**
+rounds leave with slew misses: the sign-off command's timing group on its final database
+passes every slack item (45 of 45) and fails the electrical check (10 pins over the
+320 ps slew limit at SS, at up to 355 ps).**
 
 The lane partition's run is on commit 7166956 (28 passed; record `srhv_lane_signoff`). The
 top's is run `srhv_n10` (record `srhv_fix3`; flow of commit 077ba2a): `make top-gds` to a
@@ -47,8 +48,9 @@ the sign-off command (29 passed, setup +15.4 ps, hold +6.8 ps). The top of run
 round: setup -46.2 ps, 24 slew misses, against +10.3 ps and 6), and its third fix round
 predicted the lanes' port registers 5 to 62 ps after the top's mean at SS and 35 to 76 ps
 at FF, which one root stage of the register tree cannot bring within 45 ps at both
-corners (record `srhv_clean`). That run was in its third fix round when this was
-written. The figures below come
+corners (record `srhv_clean`). Its final database passes the sign-off command's slack
+items and fails its electrical check (10 pins over at SS); the clock check on it did not
+end within the session. The figures below come
 from run `srhv_n10` (commit 077ba2a) and the lane's sign-off (commit 7166956), as the
 table names them; HEAD's flow differs from the one that built them (commit 791647c). The
 RTL was frozen at 93d7ee2, and two changes have been made since, each with its reason in
