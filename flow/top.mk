@@ -76,7 +76,9 @@ TOP_FIX2_RC_HASH := $(call top_hash,flow/top/fix2_rc.tcl flow/top/spef.tcl,$(TOP
 TOP_FIX2_HASH := $(call top_hash,flow/top/fix2.tcl flow/top/ports.tcl constraints/srhv_func.sdc,$(TOP_FIX2_RC_HASH))
 TOP_FIX3_RC_HASH := $(call top_hash,flow/top/fix3_rc.tcl flow/top/spef.tcl,$(TOP_FIX2_HASH))
 TOP_FIX3_HASH := $(call top_hash,flow/top/fix3.tcl flow/top/ports.tcl constraints/srhv_func.sdc,$(TOP_FIX3_RC_HASH) $(TOP_FIX3_REGISTER_STAGE))
-TOP_FINAL_HASH := $(call top_hash,flow/top/final.tcl,$(TOP_FIX3_HASH))
+TOP_FIX4_RC_HASH := $(call top_hash,flow/top/fix4_rc.tcl flow/top/spef.tcl,$(TOP_FIX3_HASH))
+TOP_FIX4_HASH := $(call top_hash,flow/top/fix4.tcl flow/top/ports.tcl constraints/srhv_func.sdc,$(TOP_FIX4_RC_HASH))
+TOP_FINAL_HASH := $(call top_hash,flow/top/final.tcl,$(TOP_FIX4_HASH))
 TOP_LANE_GDS_HASH := $(call top_hash,$(LANE_GDS),)
 TOP_GDS_HASH := $(call top_hash,flow/top/gds.tcl,$(TOP_FINAL_HASH) $(TOP_LANE_GDS_HASH))
 
@@ -177,7 +179,12 @@ $(eval $(call top_stage,fix3_rc,$(TOP_FIX3_RC_HASH),$(TOP_STAMPS)/fix2.$(TOP_FIX
 $(TOP_STAMPS)/fix3.$(TOP_FIX3_HASH): export TOP_SPEF = $(TOP_BUILD)/5_6_fix2_rc.spef
 $(TOP_STAMPS)/fix3.$(TOP_FIX3_HASH): export TOP_FIX3_REGISTER_STAGE := $(TOP_FIX3_REGISTER_STAGE)
 $(eval $(call top_stage,fix3,$(TOP_FIX3_HASH),$(TOP_STAMPS)/fix3_rc.$(TOP_FIX3_RC_HASH),5_6_fix2.odb,5_7_fix3.odb))
-$(eval $(call top_stage,final,$(TOP_FINAL_HASH),$(TOP_STAMPS)/fix3.$(TOP_FIX3_HASH),5_7_fix3.odb,6_final.odb))
+# A fourth round puts repeaters on the nets that the third round's extracted
+# wires leave over 300 ps of slew at SS, and routes only those.
+$(eval $(call top_stage,fix4_rc,$(TOP_FIX4_RC_HASH),$(TOP_STAMPS)/fix3.$(TOP_FIX3_HASH),5_7_fix3.odb,5_7_fix3_rc.spef))
+$(TOP_STAMPS)/fix4.$(TOP_FIX4_HASH): export TOP_SPEF = $(TOP_BUILD)/5_7_fix3_rc.spef
+$(eval $(call top_stage,fix4,$(TOP_FIX4_HASH),$(TOP_STAMPS)/fix4_rc.$(TOP_FIX4_RC_HASH),5_7_fix3.odb,5_8_fix4.odb))
+$(eval $(call top_stage,final,$(TOP_FINAL_HASH),$(TOP_STAMPS)/fix4.$(TOP_FIX4_HASH),5_8_fix4.odb,6_final.odb))
 
 # GDS, with the lane's own GDS copied when its content changes
 # The same guard as for the views, on the lane's GDS

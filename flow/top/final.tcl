@@ -26,3 +26,14 @@ report_tns -max -digits 1
 report_tns -min -digits 1
 report_clock_skew -digits 1
 report_design_area
+
+# A slew or capacitance miss on the extracted top stops the flow here, since
+# sign-off's electrical check would fail on it. The database goes too, so
+# that make does not take the stage as done.
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+puts "final: $slew_misses slew and $cap_misses capacitance misses on extracted parasitics"
+if {$slew_misses || $cap_misses} {
+  file delete $::env(TOP_OUT) $build/6_final.def $build/6_final.v
+  utl::error FLW 721 "the final top has $slew_misses slew and $cap_misses capacitance misses, see reports/6_final_electrical.rpt"
+}
