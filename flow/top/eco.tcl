@@ -322,6 +322,9 @@ puts "ECO: $port_stages port register clock stages"
 proc eco_spine_registers {} {
   set block [ord::get_db_block]
   set found {}
+  # Nets already walked, in each direction: the cones are shared by lanes.
+  set seen_forward {}
+  set seen_backward {}
   foreach lane [lane_instances] {
     foreach iterm [$lane getITerms] {
       set net [$iterm getNet]
@@ -329,12 +332,16 @@ proc eco_spine_registers {} {
       if {[regexp {^(clk|scan_.*|test_mode)$} [[$iterm getMTerm] getName]]} continue
       set forward [$iterm isOutputSignal]
       set front [list $net]
-      set seen {}
-      for {set depth 0} {$depth < 24 && [llength $front]} {incr depth} {
+      for {set depth 0} {$depth < 64 && [llength $front]} {incr depth} {
         set next {}
         foreach net $front {
-          if {[dict exists $seen [$net getName]]} continue
-          dict set seen [$net getName] 1
+          if {$forward} {
+            if {[dict exists $seen_forward [$net getName]]} continue
+            dict set seen_forward [$net getName] 1
+          } else {
+            if {[dict exists $seen_backward [$net getName]]} continue
+            dict set seen_backward [$net getName] 1
+          }
           foreach other [$net getITerms] {
             set inst [$other getInst]
             set master [$inst getMaster]
