@@ -175,3 +175,81 @@ had not ended when the session closed, so this record has no figure for it. Run
 run that closes the design. ``make signoff TOP_THREADS=12 SIGNOFF_JOBS=12`` in its clone
 would resume at the sign-off runs, since every stage's stamp is there.
 
+
+The rest of run srhv_clean2 (2026-12-28, from 06:10)
+----------------------------------------------------
+
+On the final database of run ``srhv_clean2``:
+
+- The sign-off command's clock check alone (``signoff run signoff/srhv.toml --only clocks
+  -j 2 --out build/probe_top_clocks``, 47 minutes) passes, 24 of 24 items: the top's port
+  registers lie within 40.2 ps of its mean at SS (``u_return.res_result[723]``) and
+  38.8 ps at FF, clock slew 52.7 ps at TT. So that build fails sign-off on the electrical
+  check alone.
+- The project's flat timing of both levels in the functional mode (``make flat-timing
+  CHECKS_DIR=build/checks_c2 CHECK_TOP_ODB=build/srhv/6_final.odb FLAT_MODES=func``)
+  fails: setup -34.0 ps at SS from ``hdr_valid`` to ``u_ingress.lane_valid[1]`` (the flat
+  SDC counts the input budget from the mean over both levels' registers, 653.5 ps, and
+  the lanes come late), and hold -5.8 ps at FF from ``u_command.bist_start[5]`` into
+  lane 5's BIST start register (launched at 299.9 ps, captured at 433.3 ps).
+- Its clock arrival at the spine registers, against the top's mean of 580.9 ps at SS and
+  362.1 ps at FF: the lanes' port registers at 587.5 to 647.8 ps at SS (up to +66.9) and
+  388.5 to 438.9 ps at FF (up to +76.8); the top's return select registers of columns 1
+  and 2 at 519.8 to 532.2 ps at SS (down to -61.1) and the command registers that start
+  the lanes' BIST and table loads at 522.1 to 546.6 ps. The target is 50 ps either way;
+  ``check-targets`` would fail at both corners.
+
+Causes, read on its databases:
+
+- The lane trunk is half wire: to a lane pin, 144 ps of wire and 156 ps of cells at SS,
+  136 and 84 at FF (the up leg 37 ps of wire for 144 um, the branch legs 60 to 66 ps for
+  127 to 136 um, each driven by one ``BUFx16f``). The register tree is cells (its mean is
+  38% earlier at FF than at SS). The lanes therefore sit about 20 ps later against the
+  mean at FF than at SS. The ECO had trimmed the lanes at SS alone, and on this build
+  the tree stage had put no delay stage at any lane's pin, so there was none to take out.
+  The third fix round's root stage did not fit both corners. The flow's own prediction
+  of the lanes' port registers (pin arrival plus the view's longest clock tree path plus
+  3 ps) came within 4 ps of flat timing, at both corners.
+- The return select registers were already 36 to 43 ps before the mean on the routed
+  tree, before any fix round. Setup from them to the result registers reads +14.8 ps at
+  SS, so moving them later costs the return chain its margin.
+- The slew misses are of two kinds. Wire-limited: repair buffers at x = 378 to 400 um
+  drive the east column's spine repeaters at x = 509 um over 110 to 130 um of wire, with
+  sharp edges (13 to 18 ps) at the driver and 322 to 355 ps at the far end; the east
+  column's spine repeaters (``BUFx6f``) drive 50 to 70 um stubs to both lanes' pins, which
+  reach 312 to 397 ps at the lane pins (a lane's Liberty view sets no limit there, so
+  sign-off does not count them). Driver-limited: ``SDFHx1`` outputs (the only scan flop)
+  and one ``HB4xp67`` hold buffer drive scan inputs and hold buffers 13 to 26 um away at
+  286 to 346 ps at their own pins.
+
+Changes (commits 49a0ef2 and dce6e57)
+-------------------------------------
+
+- The lane trunk's legs are cut beyond 100 um instead of 150 um: a repeater in the middle
+  of the climb from the clock port and of each branch. On the routed trunk above, that is
+  estimated at about the same delay at SS and some 20 ps less at FF. On run
+  ``srhv_clean2``'s placement, the tree stage with this change put the latest lane pin
+  at 293.2 ps at SS (284.0 before), estimated, and added no lane delay stage.
+- The ECO trims the lanes' clocks at both corners: it predicts each lane's port
+  registers at SS and FF as the third round does, picks 0 to 3 stages at the register
+  tree's root (the chain's own cell, which moves every top register alike), the fewest
+  that give the least worst distance from the mean over both corners, and then takes
+  out or puts in lane stages where that lowers a lane's worst distance. A dry run of
+  that part on run ``srhv_clean2``'s routed database (the ECO's input) chose two root
+  stages (24.2 ps at SS, 14.1 at FF each) and predicted every lane's port registers
+  within 48.4 ps of the mean (76.6 ps without).
+- The ECO then gives a group of spine registers (top registers that launch into a lane or
+  capture from one, behind one clock handle, not on port paths) whose mean is more than
+  35 ps before the top's mean at SS or FF BUFx2 stages at its handle, until it is within
+  30 ps at both corners and its latest register no more than 30 ps after the mean, before
+  repair, so that the repair works with those clocks. The same dry run found 161 groups
+  and gave 48 of them one stage each (the return select registers of all four columns
+  and the command registers).
+- A fourth fix round (``flow/top/fix4.tcl``) reads the third round's extracted wires and
+  puts a ``BUFx4f`` repeater on each net with a pin over 300 ps at SS (lane pins
+  included): halfway to each far sink for the wire-limited kind, beside the driver for
+  the driver-limited kind, where it takes the scan inputs and hold buffers over 10 um
+  away, or every sink over 10 um away. No sizing or repair on nets without wires. It
+  routes only the changed nets.
+- The top's final stage stops with ``FLW-0721`` on any slew or capacitance miss on its
+  extracted parasitics, and deletes the final database, as the lane's final stage does.

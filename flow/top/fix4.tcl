@@ -110,6 +110,19 @@ foreach {pin slew} [fix4_slow_pins $fix4_limit] {
 }
 puts "fix4: [dict size $slow] nets with a pin over $fix4_limit ps at SS"
 
+# The global router follows the edits from here, so that it routes the new
+# and changed nets (edits made before -start_incremental are not seen, and
+# their nets were left without guides and wires in a trial).
+remove_fillers
+# The route stage's layer adjustments, as in the ECO
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.20
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.10
+global_route -start_incremental
+
 set dbu [$block getDbUnitsPerMicron]
 set master [[ord::get_db] findMaster $fix4_master]
 set count 0
@@ -225,7 +238,6 @@ dict for {name far} $slow {
 puts "fix4: $count repeaters"
 
 # New cells are legalised around the rest, which stays put.
-remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
@@ -239,14 +251,6 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# The route stage's layer adjustments, as in the ECO
-set_global_routing_layer_adjustment M2 0.30
-set_global_routing_layer_adjustment M3 0.20
-set_global_routing_layer_adjustment M4 0.15
-set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M6 0.10
-set_global_routing_layer_adjustment M7 0.10
-global_route -start_incremental
 
 # Only the nets with new pins, or a cell that moved, lose their wires.
 set touched $rewired
