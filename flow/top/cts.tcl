@@ -69,15 +69,7 @@ detailed_placement
 # then one branch to each side of the port and a tap at each column, which
 # drives the column's two lane pins across the spine's edges. One buffer at
 # each of those points brought the lane pins to 279 ps at SS; with a repeater
-# every 50 um along the legs it took 326 ps. Legs cut only beyond 150 um made
-# the trunk about half wire (run srhv_clean2, routed: 144 ps of wire and
-# 156 ps of cells to a lane pin at SS, 136 and 84 at FF), whose delay hardly
-# changes between the corners, against a register tree of cells that is 38%
-# faster at FF: the lanes then sat some 20 ps later against the top's mean at
-# FF than at SS, and no single trim fitted both corners with the lanes' own
-# 40 ps spread of port registers. A leg is now cut beyond 100 um, which puts
-# a repeater in the middle of the climb from the port and of each branch: on
-# that build's wires, about the same delay at SS and some 20 ps less at FF.
+# every 50 um along the legs it took 326 ps, so a leg is cut only beyond 150 um.
 proc trunk_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
@@ -99,11 +91,11 @@ proc trunk_buffer {name master x y input output} {
   return $inst
 }
 
-# A leg from (x0, y0) to (x1, y1): repeaters at most 100 um apart, the last at
+# A leg from (x0, y0) to (x1, y1): repeaters at most 150 um apart, the last at
 # the far end. Returns the net that the last one drives.
 proc trunk_leg {name x0 y0 x1 y1 input} {
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set count [expr {max(1, int(ceil($length / 100.0)))}]
+  set count [expr {max(1, int(ceil($length / 150.0)))}]
   set net $input
   for {set step 1} {$step <= $count} {incr step} {
     set x [expr {$x0 + ($x1 - $x0) * $step / double($count)}]

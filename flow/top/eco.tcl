@@ -39,183 +39,72 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 
-# Lane clock trim on the extracted tree, at both corners
+# Lane clock trim on the extracted tree
 # The tree stage aims each lane's flops (its clock pin plus the middle of the
 # lane's Liberty insertion delay) at the top registers' mean, with an offset
 # measured on an earlier routed tree. Here the extracted arrivals decide,
 # before hold repair, so that hold repair does not pad every lane-to-top path
-# for a clock skew. In run srhv_n every lane came 40 to 60 ps after the mean,
-# and a trim that could only add delay left them there, so a lane can also
-# lose the tree stage's delay stages at its pin (*_clk_delay_*).
-#
-# Both corners count. The lanes' trunk is mostly wire, whose delay is about
-# the same at SS and FF, and the register tree mostly cells, some 40% faster
-# at FF, so a lane sits later against the mean at FF than at SS. An SS-only
-# trim left the clean-checkout build of run srhv_clean2 with its lanes 11 to
-# 24 ps after the mean at SS and 39 to 49 ps after it at FF, with no delay
-# stage to take out; flat timing of both levels then put the lanes' port
-# registers up to 67 ps after the top's mean at SS and 77 ps at FF (at most
-# 50), and top-to-lane hold at FF failed by 5.8 ps. So each lane's port
-# registers are predicted at both corners, as the third fix round does (the
-# latest at its pin plus its view's longest clock tree path plus 3 ps, the
-# earliest 40 ps before that at SS and 27 ps at FF; within 4 ps of flat
-# timing on run srhv_clean2), and the trim minimises the worst distance from
-# the mean over both corners and both ends: first with stages at the
-# register tree's root (the same cell as its delay chain, which moves every
-# top register alike and so leaves the top's own skew as it was), then lane
-# by lane with a delay stage taken out or a BUFx4 trim stage put in.
+# for a clock skew. A lane whose flops come more than 10 ps before the mean at
+# SS gets BUFx4 stages at its clock pin. A lane that comes late loses the tree
+# stage's delay stages at its pin (*_clk_delay_*), one at a time while that
+# brings it nearer the mean: in run srhv_n every lane came 40 to 60 ps after
+# the mean, and a trim that could only add delay left them there.
 # insert_buffer drops the SPEF of the net that it splits, so each stage's
-# delay is read from its own pins.
+# delay is read from its own pins and added to the extracted arrival.
 source /opt/signoff/sdc.tcl
+set lane_insertion [lane_insertion_delay $::env(LANE_LIB_SLOW)]
 proc eco_clock_arrival {pin corner} {
   sta::worst_slack_cmd max
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   return [expr {[dict get $times clk $corner] * 1e12}]
 }
-proc eco_tree_paths {liberty} {
-  set channel [open $liberty]
-  set text [read $channel]
-  close $channel
-  set found {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set start [string first "timing_type : $kind;" $text]
-    if {$start < 0 || ![regexp {cell_rise\(scalar\)[^"]*"([0-9.]+)"} [string range $text $start end] -> value]} {
-      error "no $kind arc in $liberty"
-    }
-    lappend found $value
-  }
-  return $found
-}
-# The worst distance from the mean of a lane's port registers, from their
-# latest arrival against the mean at SS and FF, in ps
-proc eco_lane_worst {late_slow late_fast} {
-  return [tcl::mathfunc::max [expr {abs($late_slow)}] [expr {abs($late_slow - 40.0)}] \
-    [expr {abs($late_fast)}] [expr {abs($late_fast - 27.0)}]]
-}
 # Nets whose pins changed without a cell of theirs changing master or place
 set rewired {}
 set mean_slow [mean_clock_arrival clk slow]
 set mean_fast [mean_clock_arrival clk fast]
-set tree_max_slow [lindex [eco_tree_paths $::env(LANE_LIB_SLOW)] 1]
-set tree_max_fast [lindex [eco_tree_paths $::env(LANE_LIB_FAST)] 1]
-
-# The register tree's root delay chain, from the tree stage
-set clk_net [[$block findBTerm clk] getNet]
-set chain_head NULL
-foreach iterm [$clk_net getITerms] {
-  if {[string match clk_register_delay* [[$iterm getInst] getName]]} {
-    set chain_head [$iterm getInst]
-  }
-}
-if {$chain_head eq "NULL"} {
-  error "ECO: the clock port drives no clk_register_delay buffer"
-}
-set chain_second NULL
-foreach iterm [[[$chain_head findITerm Y] getNet] getITerms] {
-  if {![$iterm isOutputSignal] && [string match clk_register_delay* [[$iterm getInst] getName]]} {
-    set chain_second [$iterm getInst]
-  }
-}
-if {$chain_second eq "NULL"} {
-  error "ECO: the register tree's root chain has a single stage"
-}
-# One more stage adds what the chain's second stage takes, whose load is the
-# same one buffer input; a lane's stage is taken at the same delay.
-set stage_slow [expr {[eco_clock_arrival [sta_pin [$chain_second findITerm Y]] slow] - \
-  [eco_clock_arrival [sta_pin [$chain_second findITerm A]] slow]}]
-set stage_fast [expr {[eco_clock_arrival [sta_pin [$chain_second findITerm Y]] fast] - \
-  [eco_clock_arrival [sta_pin [$chain_second findITerm A]] fast]}]
-
-set lane_late {}
+set lane_arrival {}
 foreach lane [lane_instances] {
   set name [$lane getName]
-  set late_slow [expr {[eco_clock_arrival [get_pins $name/clk] slow] + $tree_max_slow + 3.0 - $mean_slow}]
-  set late_fast [expr {[eco_clock_arrival [get_pins $name/clk] fast] + $tree_max_fast + 3.0 - $mean_fast}]
-  # Delay stages that the tree stage put at the pin, from the pin up
-  set removable 0
-  set net [[$lane findITerm clk] getNet]
-  while {1} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || ![string match *_clk_delay_* [[$driver getInst] getName]] || [llength [$net getITerms]] != 2} break
-    incr removable
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  dict set lane_late $name [list $late_slow $late_fast $removable]
-  puts [format "ECO: lane clock %s: port registers predicted up to %.1f ps after the mean at SS and %.1f at FF, %d delay stages at its pin" \
-    $name $late_slow $late_fast $removable]
+  dict set lane_arrival $name [list [eco_clock_arrival [get_pins $name/clk] slow] [eco_clock_arrival [get_pins $name/clk] fast]]
 }
-
-# Root stages: the fewest that give the least worst distance, 0 to 3
-set root_stages 0
-set best 1e9
-for {set count 0} {$count <= 3} {incr count} {
-  set worst 0.0
-  dict for {name values} $lane_late {
-    lassign $values late_slow late_fast
-    set worst [expr {max($worst, [eco_lane_worst [expr {$late_slow - $count * $stage_slow}] \
-      [expr {$late_fast - $count * $stage_fast}]])}]
-  }
-  puts [format "ECO: with %d register tree root stages the lanes' port registers are at worst %.1f ps from the mean" $count $worst]
-  if {$worst < $best - 1.0} {
-    set best $worst
-    set root_stages $count
-  }
-}
-set head $chain_head
-for {set count 0} {$count < $root_stages} {incr count} {
-  insert_buffer -buffer_cell [[$chain_head getMaster] getName] -load_pins [sta_pin [$head findITerm A]] \
-    -buffer_name clk_register_delay_eco_$count -net_name clk_register_delay_eco_net_$count
-  set stage [[net_driver [[$head findITerm A] getNet]] getInst]
-  if {![string match clk_register_delay_eco_* [$stage getName]]} {
-    error "ECO: insert_buffer made no clk_register_delay_eco_$count"
-  }
-  $stage setLocation {*}[$head getLocation]
-  $stage setPlacementStatus PLACED
-  set head $stage
-}
-puts [format "ECO: %d register tree root stages of %.1f ps at SS and %.1f at FF" $root_stages $stage_slow $stage_fast]
-
-# Lane by lane: stages out (negative) or in (positive), the fewest that give
-# the least worst distance
 set trimmed 0
 set untrimmed 0
 foreach lane [lane_instances] {
   set name [$lane getName]
-  lassign [dict get $lane_late $name] late_slow late_fast removable
-  set late_slow [expr {$late_slow - $root_stages * $stage_slow}]
-  set late_fast [expr {$late_fast - $root_stages * $stage_fast}]
-  set change 0
-  set best [eco_lane_worst $late_slow $late_fast]
-  foreach count {-1 1 -2 2 -3 3 4} {
-    if {$count < -$removable} continue
-    set worst [eco_lane_worst [expr {$late_slow + $count * $stage_slow}] [expr {$late_fast + $count * $stage_fast}]]
-    if {$worst < $best - 1.0} {
-      set best $worst
-      set change $count
-    }
-  }
-  set iterm [$lane findITerm clk]
+  lassign [dict get $lane_arrival $name] slow fast
   set added_slow 0.0
   set added_fast 0.0
-  set removed 0
   set stages 0
-  while {$removed < -$change} {
+  set removed 0
+  set iterm [$lane findITerm clk]
+  # Late: take out the tree stage's delay stages
+  while {$removed < 8} {
+    set late [expr {$slow + $added_slow + $lane_insertion - $mean_slow}]
+    if {$late <= 10.0} break
     set net [$iterm getNet]
-    set stage [[net_driver $net] getInst]
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} break
+    set stage [$driver getInst]
+    if {![string match *_clk_delay_* [$stage getName]] || [llength [$net getITerms]] != 2} break
     set input [get_pins [$stage getName]/A]
     set output [get_pins [$stage getName]/Y]
-    set added_slow [expr {$added_slow - ([eco_clock_arrival $output slow] - [eco_clock_arrival $input slow])}]
-    set added_fast [expr {$added_fast - ([eco_clock_arrival $output fast] - [eco_clock_arrival $input fast])}]
+    set delay_slow [expr {[eco_clock_arrival $output slow] - [eco_clock_arrival $input slow]}]
+    set delay_fast [expr {[eco_clock_arrival $output fast] - [eco_clock_arrival $input fast]}]
+    # Only while the lane ends nearer the mean than it is
+    if {$late - $delay_slow < -$late} break
     set upstream [[$stage findITerm A] getNet]
     $iterm disconnect
     odb::dbInst_destroy $stage
     odb::dbNet_destroy $net
     $iterm connect $upstream
     dict set rewired [$upstream getName] 1
+    set added_slow [expr {$added_slow - $delay_slow}]
+    set added_fast [expr {$added_fast - $delay_fast}]
     incr removed
     incr untrimmed
   }
-  while {$stages < $change} {
+  # Early: BUFx4 stages at the pin
+  while {$removed == 0 && $slow + $added_slow + $lane_insertion < $mean_slow - 10.0 && $stages < 8} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/clk] \
       -buffer_name ${name}_clk_trim_$stages -net_name ${name}_clk_trim_net_$stages
     set stage [[net_driver [$iterm getNet]] getInst]
@@ -240,15 +129,11 @@ foreach lane [lane_instances] {
     incr stages
     incr trimmed
   }
-  puts [format "ECO: lane clock %s: %d stages added, %d removed (%+.1f and %+.1f ps); port registers predicted %.1f to %.1f ps from the mean at SS and %.1f to %.1f at FF" \
-    $name $stages $removed $added_slow $added_fast \
-    [expr {$late_slow + $added_slow - 40.0}] [expr {$late_slow + $added_slow}] \
-    [expr {$late_fast + $added_fast - 27.0}] [expr {$late_fast + $added_fast}]]
+  puts [format "ECO: lane clock %s: flops at %.1f ps at SS and %.1f at FF (top mean %.1f and %.1f), %d stages added, %d removed, %+.1f and %+.1f ps" \
+    $name [expr {$slow + $lane_insertion}] [expr {$fast + [lane_insertion_delay $::env(LANE_LIB_FAST)]}] \
+    $mean_slow $mean_fast $stages $removed $added_slow $added_fast]
 }
 puts "ECO: $trimmed lane clock trim stages added, $untrimmed delay stages removed"
-# The mean after the root stages, for the port registers below
-set mean_slow [mean_clock_arrival clk slow]
-set mean_fast [mean_clock_arrival clk fast]
 
 # Port registers on the extracted tree
 # Sign-off holds the registers on port paths within 50 ps of the mean arrival
@@ -271,10 +156,8 @@ proc eco_group_arrival {pins corner} {
   return [expr {$sum / $count}]
 }
 set port_stages 0
-set port_handles {}
 foreach {pattern direction} {hdr_* in res_* out} {
   dict for {handle pins} [port_groups $pattern $direction] {
-    dict set port_handles $handle 1
     set label "[[$handle getInst] getName] ($direction)"
     set slow [eco_group_arrival $pins slow]
     set fast [eco_group_arrival $pins fast]
@@ -306,112 +189,6 @@ foreach {pattern direction} {hdr_* in res_* out} {
   }
 }
 puts "ECO: $port_stages port register clock stages"
-
-# Spine registers on the extracted tree
-# Flat timing of both levels holds the top's registers on the spine paths
-# (those that launch into a lane or capture from one) within 50 ps of the
-# top's mean at SS and FF too. In run srhv_clean2 the return columns' select
-# registers (columns 1 and 2) came 49 to 61 ps before the mean at SS and 44
-# to 53 at FF, and the command registers that start the lanes' BIST and table
-# loads 35 to 59 ps before it at SS. Here a group of spine registers behind
-# one handle whose mean is more than 35 ps before the top's mean at SS or FF
-# gets BUFx2 stages at its handle, before repair, until it is within 30 ps
-# at both corners or its latest register would come more than 30 ps after
-# the mean; the repair below then works on the paths with the clocks that
-# they will have. Groups that are also on port paths keep the aim above.
-proc eco_spine_registers {} {
-  set block [ord::get_db_block]
-  set found {}
-  # Nets already walked, in each direction: the cones are shared by lanes.
-  set seen_forward {}
-  set seen_backward {}
-  foreach lane [lane_instances] {
-    foreach iterm [$lane getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      if {[regexp {^(clk|scan_.*|test_mode)$} [[$iterm getMTerm] getName]]} continue
-      set forward [$iterm isOutputSignal]
-      set front [list $net]
-      for {set depth 0} {$depth < 64 && [llength $front]} {incr depth} {
-        set next {}
-        foreach net $front {
-          if {$forward} {
-            if {[dict exists $seen_forward [$net getName]]} continue
-            dict set seen_forward [$net getName] 1
-          } else {
-            if {[dict exists $seen_backward [$net getName]]} continue
-            dict set seen_backward [$net getName] 1
-          }
-          foreach other [$net getITerms] {
-            set inst [$other getInst]
-            set master [$inst getMaster]
-            if {[$master isBlock]} continue
-            if {$forward == [$other isOutputSignal]} continue
-            if {[string match ICG* [$master getName]]} continue
-            if {[$inst findITerm CLK] ne "NULL"} {
-              dict set found [$inst getName] $inst
-              continue
-            }
-            foreach pin [$inst getITerms] {
-              if {[$pin getNet] eq "NULL" || [[$pin getNet] getSigType] ne "SIGNAL"} continue
-              if {$forward ? [$pin isOutputSignal] : [$pin isInputSignal]} {
-                lappend next [$pin getNet]
-              }
-            }
-          }
-        }
-        set front $next
-      }
-    }
-  }
-  return [dict values $found]
-}
-set spine_groups {}
-# Registers on apb_pclk, which has no mean to hold them to here, are left out.
-foreach inst [eco_spine_registers] {
-  set clock [$inst findITerm CLK]
-  if {[catch {eco_clock_arrival [sta_pin $clock] slow}]} continue
-  dict lappend spine_groups [clock_handle $clock] [sta_pin $clock]
-}
-set spine_stages 0
-dict for {handle pins} $spine_groups {
-  # Port registers keep the aim of the loop above.
-  if {[dict exists $port_handles $handle]} continue
-  set slow [eco_group_arrival $pins slow]
-  set fast [eco_group_arrival $pins fast]
-  set latest_slow -1e9
-  foreach pin $pins {
-    set latest_slow [expr {max($latest_slow, [eco_clock_arrival $pin slow])}]
-  }
-  if {$slow >= $mean_slow - 35.0 && $fast >= $mean_fast - 35.0} continue
-  set added_slow 0.0
-  set added_fast 0.0
-  set stages 0
-  set name [regsub -all {[^A-Za-z0-9_]} [[$handle getInst] getName] _]
-  set step_slow 17.0
-  while {($slow + $added_slow < $mean_slow - 30.0 || $fast + $added_fast < $mean_fast - 30.0) && $stages < 4 \
-      && $latest_slow + $added_slow + $step_slow <= $mean_slow + 30.0} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [sta_pin $handle] \
-      -buffer_name ${name}_clk_spine_$stages -net_name ${name}_clk_spine_net_$stages
-    set stage [[net_driver [$handle getNet]] getInst]
-    if {![string match ${name}_clk_spine_* [$stage getName]]} {
-      error "insert_buffer made no ${name}_clk_spine_$stages"
-    }
-    $stage setLocation {*}[[$handle getInst] getLocation]
-    $stage setPlacementStatus PLACED
-    set input [get_pins [$stage getName]/A]
-    set output [get_pins [$stage getName]/Y]
-    set step_slow [expr {[eco_clock_arrival $output slow] - [eco_clock_arrival $input slow]}]
-    set step_fast [expr {[eco_clock_arrival $output fast] - [eco_clock_arrival $input fast]}]
-    set added_slow [expr {$added_slow + $step_slow}]
-    set added_fast [expr {$added_fast + $step_fast}]
-    incr stages
-    incr spine_stages
-  }
-  puts [format "ECO: spine registers %s, %d pins: %.1f ps at SS, %.1f at FF (mean %.1f and %.1f), %d stages, %+.1f and %+.1f ps" \
-    [[$handle getInst] getName] [llength $pins] $slow $fast $mean_slow $mean_fast $stages $added_slow $added_fast]
-}
-puts "ECO: [dict size $spine_groups] spine register groups, $spine_stages clock stages"
 
 # Clock gates
 # An ICGx1 drives its gated tree's root buffer, and where the detailed router
