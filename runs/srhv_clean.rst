@@ -222,8 +222,8 @@ Causes, read on its databases:
   and one ``HB4xp67`` hold buffer drive scan inputs and hold buffers 13 to 26 um away at
   286 to 346 ps at their own pins.
 
-Changes (commits 49a0ef2 and dce6e57)
--------------------------------------
+Changes tried in run srhv_clean4 (commits 49a0ef2, dce6e57 and a2d0d79)
+------------------------------------------------------------------------
 
 - The lane trunk's legs are cut beyond 100 um instead of 150 um: a repeater in the middle
   of the climb from the clock port and of each branch. On the routed trunk above, that is
@@ -253,3 +253,81 @@ Changes (commits 49a0ef2 and dce6e57)
   routes only the changed nets.
 - The top's final stage stops with ``FLW-0721`` on any slew or capacitance miss on its
   extracted parasitics, and deletes the final database, as the lane's final stage does.
+
+The fourth fix round on run srhv_clean2's third round (trial)
+-------------------------------------------------------------
+
+``flow/top/fix4.tcl`` of commit a2d0d79 on ``srhv_clean2``'s ``5_7_fix3.odb``, with that
+database's extraction (3 threads, 52 minutes, outside make in
+``/var/cache/srhv-clean2/dev4``): 21 nets with a pin over 300 ps at SS, 23 repeaters (14
+halfway on wire-limited nets, 7 beside weak drivers), 44 nets routed again, 0 router
+violations. On its own extracted wires afterwards: 0 pins over 300 ps at SS, 0 slew and
+0 capacitance misses; the flow's setup and hold figures of its session were unchanged
+(-42.2 and +10.0 ps, against -42.4 and +10.0 before). The first trial of the round had
+made its edits before starting incremental global routing, and the router then left the
+new nets without wires; the round stopped with ``FLW-0862``, as it should (fixed in
+a2d0d79). The final stage of the same commit on the trial's database read 0 slew and
+0 capacitance misses and wrote its final database.
+
+The sign-off command's timing group on that trial's final database (``signoff run
+signoff/srhv.toml --only timing -j 3 -D odb=/var/cache/srhv-clean2/dev4/6_final.odb
+--out build/probe_fix4_timing`` in run ``srhv_clean2``'s clone, 44 minutes) passes every
+item: electrical 19 of 19 (worst slew 299.3 ps at SS, ``u_return.res_result[906]/D``),
+slack 45 of 45, clocks 24 of 24 (port registers within 40.1 ps of the mean at SS and
+38.6 ps at FF), parasitics, corners, constrained, exceptions and sdc. Its setup slack is
++0.8 ps at SS (``hdr_valid`` to ``u_ingress.lane_valid[1]``, the same path that flat
+timing failed by 34.0 ps), hold +10.0 ps at FF. This was not a whole sign-off run (no
+layout, decks, logic or function groups) and it is not a clean-checkout build: the trial
+ran outside make on a copy of the third round's output. It shows the fourth round closes
+the electrical class on that build; it does not close the flat timing or the spine clock
+targets, which the ECO's two-corner trim addresses in the run below.
+
+Run srhv_clean4 (commits b0add8d, then 49a0ef2 to a2d0d79; stopped)
+-------------------------------------------------------------------
+
+``make signoff TOP_THREADS=12 SIGNOFF_JOBS=12`` from a clone of b0add8d with an empty
+build folder, started 2026-12-28 06:10. The clone was pulled to each of the commits
+above and the same command started again while the top's grid stage (twice) and the
+route's extraction ran; each time make took up the stages whose inputs had not changed,
+by their content hashes. Every top database through placement (synthesis, floorplan,
+lanes, grid, pins, scan, placement) has the same checksum as run ``srhv_clean2``'s, and
+so do the lane's views: the flow repeats to there.
+
+With the trunk's legs cut beyond 100 um, the tree stage (4 minutes) estimated the lane
+pins at 272.7 to 277.3 ps at SS against a target of 269.3 ps and added no lane stage;
+global routing had no overflow (setup -159.3 ps, hold -11.2 ps; ``srhv_clean2``
+-158.9 and -20.2). On the routed, extracted top the ECO predicted the lanes' port
+registers 56.6 to 61.4 ps after the mean at SS and 66.7 to 70.1 ps at FF (run
+``srhv_clean2``: 46.1 to 59.5 and 66.2 to 76.6), so the trunk change had halved the
+lanes' difference between the corners. It chose two register tree root stages (worst
+lane 42.0 ps from the mean at both corners predicted) and gave 58 spine register groups
+one clock stage each, among them every return select register. Its repair left setup
+-71.4 ps (lane 1's reset) and put in 532 hold buffers; its route ended with 0
+violations (ECO 59 minutes).
+
+The patch stage read the ECO's routed result at setup -191.8 ps, hold +5.5 ps and 166
+slew misses (run ``srhv_clean2`` at the same point: -53.3 ps, -18.3 ps, 147). The worst
+paths are the ones that the shift moved against: the return chain from
+``g_column[0]...g_bank[9].u_select/select[1]`` (launched at 653.8 ps after its new stage)
+to ``u_return.res_result[648]`` (captured at 571.8 ps) missed by 191.8 ps, with a 245 ps
+hold buffer on it, and ingress-to-lane paths (``u_ingress.lane_data[42]`` at 661.6 ps
+into lane 6, whose pin the root stages left 48 ps earlier against the top) by up to
+144.0 ps. That is more than the patch and fix rounds recover (they took run
+``srhv_clean2`` from -53.3 to -34.2 ps in the flow's own figures), so the run was stopped
+in the patch stage at 09:40 (its own process group).
+
+What it shows: moving the lanes against the top on the routed top, even before repair,
+costs the spine's setup more than the repair finds, since those paths are long wires
+between repeaters; and the return select registers' early clock is what the return
+chain's setup rests on. Centering the lanes and the spine registers has to be done in
+the clock tree stage, where the repair and the route are built for it. Commit 1396d8c
+restores the tree stage and the ECO of 791647c and keeps the fourth fix round and the
+final stage's stop.
+
+Run srhv_clean5 (commit 1396d8c)
+--------------------------------
+
+``make signoff TOP_THREADS=12 SIGNOFF_JOBS=12`` from a clone of 1396d8c with an empty
+build folder, started 2026-12-28 09:42. Its stages through the third fix round run the
+same scripts as run ``srhv_clean2``'s, on the same lane; the fourth fix round and the
+final stage's stop follow.

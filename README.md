@@ -11,13 +11,13 @@ ASAP7 at 1.0 GHz as eight hardened lanes of three SRAM macros each under one top
 
 **Status: not signed off from a clean checkout yet. Run `srhv_n10` (flow of commit
 077ba2a) passes the whole sign-off run at both levels and every one of the project's own
-checks, but it was built stage by stage, and the first `make signoff` from a clean
-checkout (run `srhv_clean1`, commit 077ba2a) built a lane that fails sign-off; the flow
-was changed for it (commit 791647c), and the `make signoff` of that commit from a clean
-checkout (run `srhv_clean2`) builds a lane that passes sign-off and a top that its own fix
-rounds leave with slew misses: the sign-off command's timing group on its final database
-passes every slack item (45 of 45) and fails the electrical check (10 pins over the
-320 ps slew limit at SS, at up to 355 ps).**
+checks, but it was built stage by stage, and a rebuild from a clean checkout does not give
+it back. The clean-checkout run of commit 791647c (`srhv_clean2`) fails the sign-off
+command's electrical check on its top (10 pins over 320 ps at SS) and the project's flat
+timing and spine clock target; a fourth fix round, tried on that build, closes the
+electrical check (the timing group then passes, setup +0.8 ps at SS). Run `srhv_clean5`
+(commit 1396d8c, with that round) is under way and resumes from its stamps with the same
+command.**
 
 The lane partition's run is on commit 7166956 (28 passed; record `srhv_lane_signoff`). The
 top's is run `srhv_n10` (record `srhv_fix3`; flow of commit 077ba2a): `make top-gds` to a
@@ -34,25 +34,10 @@ hand-off views (`make views`) were built from them, and `signoff run --release` 
 them at both levels (30 and 29 passed). Both levels' figures are in `runs/signoff.csv`.
 
 Open: `make signoff` from a clean checkout, listed in `signoff/pending` (record
-`srhv_clean`). Run `srhv_clean1` (commit 077ba2a) showed three faults of the flow, each
-fixed in commit 791647c: the lane's clock tree stage was not repeatable
-(`optimize_mirroring` gave one of two databases from the same input), and this run's lane
-took the other result and failed the sign-off command's electrical check (9 pins over the
-320 ps slew limit, at up to 345 ps, on one 64-sink net); the lane's ECO repaired slew with
-no margin before routing the lane again; and the top's stage stamps had been taken before
-the lane's views existed, so a resumed run built the whole top again. With the step left
-out, two builds of the lane from clean clones of 791647c (runs `srhv_clean2` and
-`srhv_clean3`) wrote the same final database, DEF, netlist and views, and the lane passes
-the sign-off command (29 passed, setup +15.4 ps, hold +6.8 ps). The top of run
-`srhv_clean2` closes less well than `srhv_n10`'s at every stage (after its second fix
-round: setup -46.2 ps, 24 slew misses, against +10.3 ps and 6), and its third fix round
-predicted the lanes' port registers 5 to 62 ps after the top's mean at SS and 35 to 76 ps
-at FF, which one root stage of the register tree cannot bring within 45 ps at both
-corners (record `srhv_clean`). Its final database passes the sign-off command's slack
-items and fails its electrical check (10 pins over at SS); the clock check on it did not
-end within the session. The figures below come
+`srhv_clean`; see Open items for each run). The figures below come
 from run `srhv_n10` (commit 077ba2a) and the lane's sign-off (commit 7166956), as the
-table names them; HEAD's flow differs from the one that built them (commit 791647c). The
+table names them; HEAD's flow differs from the one that built them (commits 791647c and
+1396d8c). The
 RTL was frozen at 93d7ee2, and two changes have been made since, each with its reason in
 the specification (section RTL freeze).
 
@@ -126,27 +111,37 @@ Open:
   corners in sign-off and in flat timing on run `srhv_n10` (+38.7 ps at SS, +9.8 ps at FF
   flat).
 - `make signoff` has not yet passed end to end from a clean checkout (`signoff/pending`,
-  record `srhv_clean`). Run `srhv_clean1` (commit 077ba2a) built the lane in 30 minutes
-  and the top to its routed extraction in 57, its ECO in 62 and its patch in 45 (0 router
-  violations after each); it was cut by the end of a session in the first fix round, and
-  its lane failed the sign-off command's electrical check when that was run on it alone.
-  Run `srhv_clean2` (commit 791647c, `make signoff TOP_THREADS=12 SIGNOFF_JOBS=12`,
-  started 2026-12-28 00:32) built its lane, which passes sign-off, and its top through the
-  ECO (72 minutes), the patch (60) and two fix rounds (about 22 each), each with 0 router
-  violations. Its top does not close: slew misses at ingress scan inputs behind hold
-  buffers and at return spine repeaters driven over 110 to 130 um, which come back after
-  each round's routing, and the lanes' port registers later than the mean at FF by up to
-  about 76 ps (predicted by the third round). The causes, not yet fixed, are that the
-  rounds' repair reads the changed nets without their wires, and that the lanes' clock
-  trunk at the top is mostly wire while the register tree is mostly cells, so the lanes
-  fall further behind at FF than at SS.
-- The lane's flow was not repeatable up to commit 077ba2a: from the same placed database,
-  two runs of its clock tree stage mirrored 8,135 and 8,134 cells in
-  `optimize_mirroring` (`DPL-0020`), on one thread too. The step is gone from both levels
-  in commit 791647c. Two lane builds of that commit from clean clones wrote the same
-  databases from the detailed route on, and the same DEF, netlist and views; the top's
-  repeatability has not been tried, since each of its builds takes about four and a half
-  hours.
+  record `srhv_clean`). Run `srhv_clean1` (commit 077ba2a) built a lane that failed the
+  sign-off command's electrical check. Run `srhv_clean2` (commit 791647c) built a lane that
+  passes sign-off and a top to its final database and GDS. On that top the sign-off
+  command's timing group fails the electrical check alone (10 pins over 320 ps at SS, up to
+  355 ps), and passes slack and clocks (port registers within 40.2 ps of the mean); the
+  project's flat timing fails (setup -34.0 ps at SS from `hdr_valid` into
+  `u_ingress.lane_valid[1]`, hold -5.8 ps at FF from a command register into lane 5) and so
+  does its spine clock target (the lanes' port registers up to 66.9 ps after the top's mean
+  at SS and 76.8 ps at FF, the return select registers up to 61.1 ps before it; at most
+  50). A fourth fix round (commits 49a0ef2 and a2d0d79) puts repeaters where the extracted
+  wires show the slew misses; tried outside make on `srhv_clean2`'s third round, it left no
+  pin over 300 ps, and the timing group then passed every item (setup +0.8 ps at SS, hold
+  +10.0 ps at FF). Run `srhv_clean4` tried the spine clock class at its cause: trunk legs of
+  100 um (the lanes' difference between the corners halved) and an ECO that trims the lanes
+  at both corners with two stages at the register tree's root and gives early spine
+  registers a stage. Its ECO predicted every lane within 42.0 ps of the mean, but the shift
+  left the return chain 191.8 ps and ingress-to-lane paths up to 144.0 ps short of setup
+  once routed, and it was stopped; commit 1396d8c restores the tree stage and ECO of
+  791647c. Run `srhv_clean5` (commit 1396d8c) is the clean-checkout run of that flow with
+  the fourth round, under way: it repeats `srhv_clean2`'s scripts through the third round.
+  The spine clock target and flat timing stay open on that flow: the lanes sit late against
+  the top because the trunk is half wire and the ECO trims at SS only with no stage to take
+  out, and the select registers' early clock is what the return chain's setup rests on.
+  Centering both in the clock tree stage, where the repair and route are built for it, is
+  the next attempt (two so far on clean builds: the flow of `srhv_n10`, and `srhv_clean4`).
+- The top's flow repeats: runs `srhv_clean2` and `srhv_clean4`, from clean clones, wrote
+  databases with equal checksums from synthesis through placement (the stages where their
+  scripts were the same), and two lane builds of commit 791647c wrote the same databases
+  from the detailed route on, and the same DEF, netlist and views. The lane's flow had not
+  repeated up to commit 077ba2a (`optimize_mirroring`, gone from both levels since
+  791647c).
 - Placed cells: about 168,000 are projected against the target of about 210,000. The lane's
   function needs about half of the 24,000 cells that were estimated for it, and no logic is
   added to reach a size. Eight lanes remain nearer the target than six.
