@@ -331,3 +331,14 @@ Run srhv_clean5 (commit 1396d8c)
 build folder, started 2026-12-28 09:42. Its stages through the third fix round run the
 same scripts as run ``srhv_clean2``'s, on the same lane; the fourth fix round and the
 final stage's stop follow.
+
+Its lane's views (LEF, Liberty at SS and FF) are equal byte for byte to run
+``srhv_clean2``'s, the third clean build of the lane to give them. Its top databases of
+synthesis, floorplan, lanes, grid, pins, scan, placement, clock tree, global route and
+detailed route (10:23 to 11:24) have the same checksums as run ``srhv_clean2``'s, and its
+ECO read the same figures on the routed top (setup -162.5 ps, hold -35.4 ps, 840 slew
+misses, the same lane clock lines). The top's flow repeats from a clean checkout through
+the detailed route at 12 threads. The session ended with this run in or just after its
+ECO stage; ``make signoff TOP_THREADS=12 SIGNOFF_JOBS=12`` in its clone resumes it from
+its stamps, through the patch, three fix rounds, the fourth round, the final stage, the
+GDS, the views and both levels' sign-off runs and the project's checks.
