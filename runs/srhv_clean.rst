@@ -338,7 +338,7 @@ synthesis, floorplan, lanes, grid, pins, scan, placement, clock tree, global rou
 detailed route (10:23 to 11:24) have the same checksums as run ``srhv_clean2``'s, and its
 ECO read the same figures on the routed top (setup -162.5 ps, hold -35.4 ps, 840 slew
 misses, the same lane clock lines). The top's flow repeats from a clean checkout through
-the detailed route at 12 threads. The session ended with this run in or just after its
-ECO stage; ``make signoff TOP_THREADS=12 SIGNOFF_JOBS=12`` in its clone resumes it from
+the detailed route at 12 threads. The run was stopped at 12:51 (its own process group) in the ECO's detailed route, to end
+the session between runs; ``make signoff TOP_THREADS=12 SIGNOFF_JOBS=12`` in its clone resumes it from
 its stamps, through the patch, three fix rounds, the fourth round, the final stage, the
 GDS, the views and both levels' sign-off runs and the project's checks.
