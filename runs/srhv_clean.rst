@@ -567,3 +567,69 @@ its third optimization pass (8,036 violations; run ``srhv_clean5`` had 7,620 at 
 and ended with 0) when the session ended; the run was stopped (its own process group),
 and ``make signoff TOP_THREADS=12 SIGNOFF_JOBS=12`` in its clone resumes it from the
 detailed route.
+
+Run ``srhv_clean6``, its end (2026-12-28, 20:12 to 22:52). The run was resumed with the same
+command in its clone after the clone took the record commits of ``main`` (records and
+documents only: no stage's inputs changed, and make started again at the detailed route).
+
+- Detailed route (51 minutes, 12 threads) ended at its iteration limit with 74 violations
+  (``5_2_route_drc.rpt``; run ``srhv_clean5`` ended with 0): 47 of them on the lane trunk's
+  nets under the wide rule (``lane_clk_column_2_2`` 11, ``lane_clk_column_1_2`` 10,
+  ``lane_clk_column_0_2`` 9, ``lane_clk_column_2_1`` 6, ``lane_clk_column_3_2`` 5,
+  ``lane_clk_up_1`` and ``_2`` 3 each), most of them Rect Only and metal spacing at the
+  wide wires' vias on M4 and M5; the rest on header nets and VSS.
+- The extracted route put the lanes where this attempt aimed them. The ECO's own figures
+  (middle of each lane's Liberty insertion delay against the top's mean over its
+  registers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run ``srhv_clean5``
+     - run ``srhv_clean6``
+   * - routed top before the ECO: setup, hold
+     - -162.5 ps, -35.4 ps
+     - -189.0 ps, -15.9 ps
+   * - top's mean at SS, FF
+     - 565.7 ps, 346.9 ps
+     - 610.2 ps, 371.8 ps
+   * - lanes' flops against the mean at SS
+     - +10.9 to +24.4 ps
+     - -9.3 to -0.9 ps
+   * - lanes' flops against the mean at FF
+     - +39.3 to +49.6 ps
+     - +15.7 to +23.1 ps
+   * - port register clock stages the ECO added
+     - 30
+     - 19
+   * - ECO setup repair, final figure
+     - -47.5 ps
+     - -50.7 ps
+   * - ECO hold buffers
+     - 564
+     - 526
+
+- The ECO's route (the full re-route of every net but the 483 clock nets, which keep
+  their wires) came down to 70 violations in its guide tiles passes and stayed there; in
+  its stubborn tiles pass (the 13th) its memory rose from about 20 GB to 47 GB, all the
+  machine has, and the process was killed (make reports ``Killed``; the log ends at
+  22:52) before the stage wrote its database. Nothing after the ECO ran.
+
+Cause: the double width. The tree builder's own rule on this kit is double spacing only,
+and run ``srhv_clean5``'s single-width trunk routed with 0 violations. The violations
+gather on the trunk's nets at their vias, where the wide wire and the via's enclosure
+leave non-rectangular shapes and short spacing.
+
+Fix (branch ``cts_centering``, commit 488c6f1): the rule keeps twice the spacing and
+drops twice the width. A single-width trunk has twice the wire resistance; with the wire
+about 20 ps of the trunk on 50 um legs under the wide rule (from 127 ps at SS and 122 at
+FF on the old 150 um legs: a third for the shorter legs, halved by the width), the lanes
+would come about 20 ps later than in run ``srhv_clean6``, so the tree stage aims the
+lanes' flops 5 ps after the mean (was 20): about 5 ps before it at SS and 20 after it at
+FF once routed, if that estimate holds. This is an estimate, not a measurement; the next
+clean build measures it.
+
+That build is run ``srhv_clean7``: ``make signoff TOP_THREADS=12 SIGNOFF_JOBS=12`` in the
+same clone (its stages up to placement are unchanged, so it begins at the tree stage),
+started at 23:32.

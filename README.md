@@ -20,9 +20,11 @@ four-state, views, each lane's IR drop in place, power) except two, which fail: 
 of both levels (setup -34.4 ps at SS, hold -5.8 ps at FF) and the spine clock target
 (registers on spine paths up to 66.9 ps from the top's mean at SS and 76.8 ps at FF, at most
 50). Both come from the lanes' clocks arriving late against the top's registers, a class
-that two attempts have missed; a third (branch `cts_centering`, a short, wide lane trunk,
-judged at global route) has a clean-checkout build, run `srhv_clean6`, that reached its
-detailed route and resumes from its stamps.
+that two attempts have missed. A third (branch `cts_centering`, a short lane trunk) put the
+lanes' clocks within 9 ps before and 23 ps after the top's mean once routed (run
+`srhv_clean6`), but its trunk's double-width rule left 74 route violations and its ECO's
+route ran out of memory; a build with a double-spacing rule and a corrected aim, run
+`srhv_clean7`, was started at the tree stage and has not finished.
 The sign-off command was then run with `--record` on the same final databases (SIGNOFF
 PASS at both levels, the record written rather than compared), so that `runs/signoff.csv`
 holds this build's figures; a repeat of `make signoff` against them has not been run.
@@ -85,13 +87,19 @@ Open:
   (runs `srhv_clean2` and `srhv_clean5`); a two-corner trim at the ECO (run `srhv_clean4`,
   which lost 144 to 192 ps of setup on the spine and was stopped); and a short trunk with
   twice the width and spacing and an aim measured on the clean builds (branch
-  `cts_centering`, commit 6290ee2). On the global route's estimate of the same placement that
+  `cts_centering`, commit 6290ee2; then commit 488c6f1, double spacing only). On the global route's estimate of the same placement that
   third attempt puts the lanes' registers 32 ps before to 16 ps after the mean at SS and 14
   before to 26 after at FF, which, with the offsets measured on run `srhv_clean2`, would be
   28 before to 36 after at SS and 16 before to 41 after at FF once routed; its lane inputs
   lose setup (-14.9 ps at five pins at global route), and the select registers would still
-  come about 52 ps early. Its clean-checkout build, run `srhv_clean6`, repeats the trial
-  through global route and was stopped in its detailed route; it resumes from its stamps.
+  come about 52 ps early. Its clean-checkout build, run `srhv_clean6`, measured on the
+  extracted route the lanes' flops 0.9 to 9.3 ps before the mean at SS and 15.7 to 23.1 ps
+  after it at FF (run `srhv_clean5`: 10.9 to 24.4 and 39.3 to 49.6 after), but its detailed
+  route ended with 74 violations, 47 on the wide trunk's nets at their vias, and its ECO's
+  route held at 70 until the process ran out of the machine's 47 GB and was killed. With
+  the width rule taken off and the aim moved 15 ps earlier for the trunk's doubled wire
+  resistance (commit 488c6f1), run `srhv_clean7` builds it again from the tree stage; its
+  figures are not in yet.
 - Run `srhv_n10` (flow of commit 077ba2a) had passed the project's flat timing and the
   spine clock target (every spine register within 48.8 ps of the mean at SS and 44.8 ps at
   FF) and the whole sign-off run; its lane came from a step that did not repeat, and the
