@@ -632,4 +632,4 @@ clean build measures it.
 
 That build is run ``srhv_clean7``: ``make signoff TOP_THREADS=12 SIGNOFF_JOBS=12`` in the
 same clone (its stages up to placement are unchanged, so it begins at the tree stage),
-started at 23:32.
+started at 23:28.
