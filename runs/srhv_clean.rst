@@ -633,3 +633,32 @@ clean build measures it.
 That build is run ``srhv_clean7``: ``make signoff TOP_THREADS=12 SIGNOFF_JOBS=12`` in the
 same clone (its stages up to placement are unchanged, so it begins at the tree stage),
 started at 23:28.
+
+Run ``srhv_clean7`` so far (2026-12-28 23:28 to 2026-12-29 01:00; branch ``cts_centering``,
+commit 488c6f1):
+
+- Tree stage: the trunk's rule is on its 18 nets. With the aim 5 ps after the mean, the
+  lanes read late against the register tree at first (latest lane's flops 627.2 ps, mean
+  417.8 ps), so the stage put eight BUFx4 stages ahead of the register tree's root (mean
+  619.8 ps), then one lane stage each on lanes 4 and 5 (339.4 and 345.5 ps at the pin,
+  target 329.2) and none on the others (313.6 to 316.1 ps; a stage would have brought them
+  to 348 to 350 ps, 19 to 21 ps past the target, and was taken out again). One stage moves
+  a lane by about 33 ps, so lanes within a stage of each other can sit up to half a stage
+  on either side of the target.
+- Detailed route: 12 violations left (run ``srhv_clean6``: 74), 4 of them between
+  ``bist_start`` nets and the trunk's nets, the rest spacing and shorts on lane output and
+  return nets.
+- The extracted route, from the ECO's own figures: the top's mean came 43.3 ps later at SS
+  than the tree stage's estimate (663.1 ps; 402.9 at FF), the lanes' flops 12 to 18 ps
+  earlier than it (593.6 to 599.2 ps at SS for lanes 0 to 3, 6 and 7, 629.3 and 629.6 for
+  lanes 4 and 5; 383.3 to 400.6 ps at FF). Against the mean that is 64 to 70 ps and 34 ps
+  early at SS, and 2 to 20 ps early at FF. The single-width trunk did not make the lanes
+  later, as estimated above; the register tree's routed delay did the moving.
+- The ECO's lane trim added one stage to each lane (43.8 to 49.4 ps at SS, 23.6 to 25.0 at
+  FF on the extracted wires). On those figures the lanes' flops would sit 23.4 ps before
+  to 10.3 ps after the mean at SS and 5.1 to 21.3 ps after it at FF (run ``srhv_clean5``:
+  10.9 to 24.4 and 39.3 to 49.6 after; run ``srhv_clean6``: 9.3 to 0.9 before and 15.7 to
+  23.1 after). These are the ECO's estimates before its route, not extracted figures.
+- ECO repair: setup -183.4 ps before, -41.9 ps after (4 endpoints, the worst at
+  ``g_lane[1].u_lane/rst_n``); 681 hold buffers (run ``srhv_clean5``: 564); 27 port
+  register stages.
