@@ -649,7 +649,7 @@ commit 488c6f1):
   ``bist_start`` nets and the trunk's nets, the rest spacing and shorts on lane output and
   return nets.
 - The extracted route, from the ECO's own figures: the top's mean came 43.3 ps later at SS
-  than the tree stage's estimate (663.1 ps; 402.9 at FF), the lanes' flops 12 to 18 ps
+  than the tree stage's estimate (663.1 ps; 402.9 at FF), the lanes' flops 6 to 18 ps
   earlier than it (593.6 to 599.2 ps at SS for lanes 0 to 3, 6 and 7, 629.3 and 629.6 for
   lanes 4 and 5; 383.3 to 400.6 ps at FF). Against the mean that is 64 to 70 ps and 34 ps
   early at SS, and 2 to 20 ps early at FF. The single-width trunk did not make the lanes
