@@ -634,7 +634,7 @@ That build is run ``srhv_clean7``: ``make signoff TOP_THREADS=12 SIGNOFF_JOBS=12
 same clone (its stages up to placement are unchanged, so it begins at the tree stage),
 started at 23:28.
 
-Run ``srhv_clean7`` so far (2026-12-28 23:28 to 2026-12-29 01:00; branch ``cts_centering``,
+Run ``srhv_clean7`` so far (2026-12-28 23:28 to 2026-12-29 00:45; branch ``cts_centering``,
 commit 488c6f1):
 
 - Tree stage: the trunk's rule is on its 18 nets. With the aim 5 ps after the mean, the
