@@ -662,3 +662,15 @@ commit 488c6f1):
 - ECO repair: setup -183.4 ps before, -41.9 ps after (4 endpoints, the worst at
   ``g_lane[1].u_lane/rst_n``); 681 hold buffers (run ``srhv_clean5``: 564); 27 port
   register stages.
+- The ECO's route (00:45 to 01:49) ended with 4 violations (run ``srhv_clean5``: 0), all
+  metal spacing on M5 at y = 196.6 to 196.7 um, each between a lane's ``bist_start`` net and
+  that lane's new clock trim net (lanes 1, 3, 5 and 7, the row above the spine, at x = 50.3,
+  182.0, 313.8 and 445.6 um): the lane's clock pin and its ``bist_start`` pin lie side by
+  side there, and the same spot held one of run ``srhv_clean6``'s route violations
+  (``bist_start[5]`` against ``lane_clk_column_2_2``). The cause is not settled: whether
+  the trim nets took the trunk's double-spacing rule from the net they split was not
+  checked.
+- The run was stopped (its own process group) at 01:50, at the start of the patch stage,
+  so that the session ends between runs. ``make signoff TOP_THREADS=12 SIGNOFF_JOBS=12`` in
+  its clone resumes it from the patch stage. The lanes' clocks after the ECO, flat timing
+  and the spine clock target are not measured yet.

@@ -24,7 +24,8 @@ that two attempts have missed. A third (branch `cts_centering`, a short lane tru
 lanes' clocks within 9 ps before and 23 ps after the top's mean once routed (run
 `srhv_clean6`), but its trunk's double-width rule left 74 route violations and its ECO's
 route ran out of memory; a build with a double-spacing rule and a corrected aim, run
-`srhv_clean7`, was started at the tree stage and has not finished.
+`srhv_clean7`, reached the end of its ECO stage (4 route violations left) and has not
+finished.
 The sign-off command was then run with `--record` on the same final databases (SIGNOFF
 PASS at both levels, the record written rather than compared), so that `runs/signoff.csv`
 holds this build's figures; a repeat of `make signoff` against them has not been run.
@@ -98,8 +99,12 @@ Open:
   route ended with 74 violations, 47 on the wide trunk's nets at their vias, and its ECO's
   route held at 70 until the process ran out of the machine's 47 GB and was killed. With
   the width rule taken off and the aim moved 15 ps earlier for the trunk's doubled wire
-  resistance (commit 488c6f1), run `srhv_clean7` builds it again from the tree stage; its
-  figures are not in yet.
+  resistance (commit 488c6f1), run `srhv_clean7` built it again from the tree stage: its
+  detailed route left 12 violations and its ECO's route 4 (spacing on M5 between the upper
+  lanes' `bist_start` nets and their new clock trim nets), and on the ECO's own figures
+  the lanes' flops would sit 23.4 ps before to 10.3 ps after the mean at SS and 5.1 to
+  21.3 ps after it at FF; it was stopped at the start of its patch stage and resumes from
+  there. Its flat timing and spine clock figures are not measured yet.
 - Run `srhv_n10` (flow of commit 077ba2a) had passed the project's flat timing and the
   spine clock target (every spine register within 48.8 ps of the mean at SS and 44.8 ps at
   FF) and the whole sign-off run; its lane came from a step that did not repeat, and the
