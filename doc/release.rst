@@ -133,6 +133,8 @@ passed both levels' sign-off, every project check and ``signoff run --release`` 
 passed, lane 29 passed; record ``srhv_fix3``), but a clean rebuild of its flow does not give
 it back. A third attempt at the spine clock class is on branch ``cts_centering`` (run
 ``srhv_clean6`` failed in routing on its trunk's double-width rule; run ``srhv_clean7``,
-with double spacing only, was stopped after its ECO stage). The
+with double spacing only, routed cleanly but missed setup on the inbound hop once the lanes
+were centered, and was stopped). The plan's spine register stage on the return side, with a
+latency of 14 cycles, is on branch ``return14``, built so far to global route. The
 release commit and its figures come from the first clean run that passes, and its own
 release runs.

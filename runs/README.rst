@@ -168,7 +168,7 @@ hold, with ideal clocks before the tree. Area is the placed cell area with macro
      - 0 router violations; LVS, DRC and router rules pass
      - 98,106 (``srhv_n10``, final stage)
    * - `srhv_clean <srhv_clean.rst>`_
-     - ``make signoff`` from clean clones: ``srhv_clean1`` (077ba2a, lane failed sign-off, stopped), ``srhv_clean2`` (791647c, final database and GDS; sign-off's timing group fails electrical; flat timing and the spine clock target fail), a fourth fix round tried on ``srhv_clean2``'s third round (timing group passes), ``srhv_clean4`` (trunk and two-corner trim, stopped in the patch stage), ``srhv_clean5`` (1396d8c, end to end: lane passes sign-off, top fails the record check alone, flat timing and the spine clock target fail), third attempt at the spine clock class on branch ``cts_centering`` (``srhv_clean6``, 6290ee2: lanes within 9 ps before to 23 ps after the mean once routed, then 74 route violations on the wide trunk and the ECO route out of memory; ``srhv_clean7``, 488c6f1, stopped after its ECO stage with 4 route violations)
+     - ``make signoff`` from clean clones: ``srhv_clean1`` (077ba2a, lane failed sign-off, stopped), ``srhv_clean2`` (791647c, final database and GDS; sign-off's timing group fails electrical; flat timing and the spine clock target fail), a fourth fix round tried on ``srhv_clean2``'s third round (timing group passes), ``srhv_clean4`` (trunk and two-corner trim, stopped in the patch stage), ``srhv_clean5`` (1396d8c, end to end: lane passes sign-off, top fails the record check alone, flat timing and the spine clock target fail), third attempt at the spine clock class on branch ``cts_centering`` (``srhv_clean6``, 6290ee2: lanes within 9 ps before to 23 ps after the mean once routed, then 74 route violations on the wide trunk and the ECO route out of memory; ``srhv_clean7``, 488c6f1 then e82d8f6, routed with 0 violations after its patch stage but missed setup by 77 to 93 ps after each round, at the end on the inbound hop into lanes 6 and 7, stopped in its second fix round)
      - +0.8 (``srhv_clean5`` sign-off, SS; -34.4 flat)
      - 0 (sign-off)
      - +10.0 at FF (``srhv_clean5`` sign-off; -5.8 flat)

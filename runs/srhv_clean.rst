@@ -671,6 +671,79 @@ commit 488c6f1):
   the trim nets took the trunk's double-spacing rule from the net they split was not
   checked.
 - The run was stopped (its own process group) at 01:50, at the start of the patch stage,
-  so that the session ends between runs. ``make signoff TOP_THREADS=12 SIGNOFF_JOBS=12`` in
-  its clone resumes it from the patch stage. The lanes' clocks after the ECO, flat timing
-  and the spine clock target are not measured yet.
+  so that the session ends between runs.
+
+Cause of the 4 violations, read on the ECO's database: ``insert_buffer`` gives the net that
+it makes the rule of the net it splits, so every lane's trim net (from its trim stage to the
+lane's ``clk`` pin) carried ``lane_trunk``, twice the spacing. A lane's ``clk`` pin on M5
+lies one track (48 nm pitch) from its ``bist_start`` pin, where twice the spacing cannot be
+kept. The patch stage keeps the wires of clock nets that nothing touched, so it would have
+kept the 4 violations too.
+
+Fix (branch ``cts_centering``, commit e82d8f6): the patch stage gives the trim nets the
+default rule and routes them again. The clone was pulled to it and the run resumed from the
+patch stage at 02:04.
+
+Run ``srhv_clean7`` from the patch stage (2026-12-29 02:04 to 05:42, commit e82d8f6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS on its input (extracted)
+     - hold at FF on its input
+     - slew misses on its input
+     - its own repair, estimated
+     - route violations
+   * - patch (reads the ECO's route)
+     - -92.6 ps
+     - +8.1 ps
+     - 107
+     - -60.6 ps, hold +10.0
+     - 0 (``patch: default rule on 8 lane clock trim nets``)
+   * - fix (reads the patch's route)
+     - -76.8 ps
+     - +4.0 ps
+     - 23
+     - -34.0 ps, hold +10.0
+     - 0
+   * - fix2 (reads the fix's route)
+     - -86.1 ps
+     - -16.2 ps
+     - 19
+     - -63.6 ps, hold +10.0
+     - stopped during its route
+
+- The patch route ended with 0 violations: the trim nets' rule was the cause.
+- The worst setup paths on the patch's input (the ECO's route): ``hdr_valid`` into
+  ``u_ingress.lane_valid[0]`` (-92.6 ps) and ``[1]`` (-65.5 ps), and ``u_ingress.lane_data``
+  into lanes 7 and 6 (-75.3 and -64.6 ps). On the fix round's input (the patch's route):
+  ``hdr_valid`` into ``u_ingress.lane_valid[0]`` (-76.8 ps), ``u_return.res_result[126]``
+  (-59.6 ps), lane 1's ``rst_n`` (-34.0 ps), lane 7's ``in_data[79]`` (-23.9 ps).
+- On the second fix round's input (the fix round's route) the misses are the inbound hop to
+  the east lanes: lanes 6
+  and 7's ``in_meta[57]`` at -86.1 and -86.0 ps, ``in_data[79]`` at -54.2 and -51.5 ps, 16
+  of the 20 worst endpoints on lane 6 or 7's inputs, then ``u_ingress.lane_valid[0]``
+  (-75.4 ps, from ``hdr_valid``) and lane 1's ``rst_n`` (-63.6 ps). In run ``srhv_clean5``
+  the lanes came 10.9 to 24.4 ps after the mean at SS and these paths met. With the lanes
+  brought to the mean, the inbound hop to the far end of the spine loses that skew, as the
+  return chain does with its select registers moved later (run ``srhv_clean4``). Each
+  round repairs the misses on estimated wires and finds new ones once routed, by -77 to
+  -93 ps.
+- The fix rounds take 50 to 75 minutes each here (the patch and fix2 routes start from
+  about 20,000 violations, because they re-route every signal net from its guides). With
+  fix3, fix4, the final stage and both sign-off runs left, about four hours, the run could
+  not end in this session, so it was stopped (its own process group) at 05:42 during
+  fix2's route. Its databases through ``5_5_fix.odb`` are kept in its build folder.
+- Not measured: the lanes' clocks on the extracted route after the ECO's trim (the rounds
+  print only the port registers), flat timing, the spine clock target and sign-off.
+
+What it shows: on the ECO's own estimates the tree stage and the ECO bring the lanes to
+within about 25 ps of the mean at both corners (not yet read on an extracted route), and
+the route stays clean, but the inbound hop then misses by about
+80 ps at the east lanes. Both spine hops rested on skew: the return chain on early select
+registers, the inbound hop on late lanes. Centering the clocks needs both hops to close
+without it, which is the plan's spine register stage. The return side of that is on branch
+``return14`` (record ``srhv_return14`` on that branch): the return multiplexer has a middle
+register and the latency is 14 cycles; at global route its return paths have +129.6 ps or
+more at SS with the select banks at the mean. The inbound hop has not had that change.

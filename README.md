@@ -24,8 +24,13 @@ that two attempts have missed. A third (branch `cts_centering`, a short lane tru
 lanes' clocks within 9 ps before and 23 ps after the top's mean once routed (run
 `srhv_clean6`), but its trunk's double-width rule left 74 route violations and its ECO's
 route ran out of memory; a build with a double-spacing rule and a corrected aim, run
-`srhv_clean7`, reached the end of its ECO stage (4 route violations left) and has not
-finished.
+`srhv_clean7`, routed cleanly through its first fix round but kept missing setup by 77 to
+93 ps, at the end on the inbound hop to the east lanes, which had rested on the lanes'
+late clock, and was stopped there. Both spine hops rest on clock skew, so centering the clocks needs the plan's
+spine register stage: branch `return14` adds it on the return side (latency 14 cycles),
+and its first global route closes the return paths with 129.6 ps or more to spare at SS
+(record `srhv_return14` on that branch). Nothing of that branch is built past global
+route, and main keeps the 13-cycle design.
 The sign-off command was then run with `--record` on the same final databases (SIGNOFF
 PASS at both levels, the record written rather than compared), so that `runs/signoff.csv`
 holds this build's figures; a repeat of `make signoff` against them has not been run.
@@ -100,11 +105,21 @@ Open:
   route held at 70 until the process ran out of the machine's 47 GB and was killed. With
   the width rule taken off and the aim moved 15 ps earlier for the trunk's doubled wire
   resistance (commit 488c6f1), run `srhv_clean7` built it again from the tree stage: its
-  detailed route left 12 violations and its ECO's route 4 (spacing on M5 between the upper
-  lanes' `bist_start` nets and their new clock trim nets), and on the ECO's own figures
-  the lanes' flops would sit 23.4 ps before to 10.3 ps after the mean at SS and 5.1 to
-  21.3 ps after it at FF; it was stopped at the start of its patch stage and resumes from
-  there. Its flat timing and spine clock figures are not measured yet.
+  ECO's route left 4 spacing violations, from the trunk's rule carried onto the lanes'
+  clock trim nets, which the patch stage now clears (commit e82d8f6; its route then ended
+  with 0). On the ECO's own figures the lanes' flops would sit 23.4 ps before to 10.3 ps
+  after the mean at SS and 5.1 to 21.3 ps after it at FF, but each round's routed result
+  then missed setup by 77 to 93 ps, on `hdr_valid` into `u_ingress.lane_valid[0]` and on
+  the inbound hop into lanes 6 and 7 (-86.1 ps after the first fix round), and the run was
+  stopped during its second fix round. So three attempts have missed this class: the lanes
+  and the top's spine registers cannot all be brought within 50 ps of the mean while both
+  spine hops close in one cycle. The plan's answer is a spine register stage, one cycle
+  more latency per stage (at most 22 cycles). Branch `return14` adds a middle register to
+  the return multiplexer (latency 14; specification, interface, model and testbench
+  updated, the change reviewed against the requirements and the specification, rows T1 to
+  T13 of the design review on that branch). At its global route the return paths have
+  +129.6 ps or more at SS with every select bank within 41 ps of the mean; the inbound hop,
+  the core reset's tree and a full build are still to do.
 - Run `srhv_n10` (flow of commit 077ba2a) had passed the project's flat timing and the
   spine clock target (every spine register within 48.8 ps of the mean at SS and 44.8 ps at
   FF) and the whole sign-off run; its lane came from a step that did not repeat, and the
