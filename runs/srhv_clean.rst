@@ -684,7 +684,7 @@ Fix (branch ``cts_centering``, commit e82d8f6): the patch stage gives the trim n
 default rule and routes them again. The clone was pulled to it and the run resumed from the
 patch stage at 02:04.
 
-Run ``srhv_clean7`` from the patch stage (2026-12-29 02:04 to 05:42, commit e82d8f6):
+Run ``srhv_clean7`` from the patch stage (2026-12-29 02:04 to 05:41, commit e82d8f6):
 
 .. list-table::
    :header-rows: 1
@@ -733,7 +733,7 @@ Run ``srhv_clean7`` from the patch stage (2026-12-29 02:04 to 05:42, commit e82d
 - The fix rounds take 50 to 75 minutes each here (the patch and fix2 routes start from
   about 20,000 violations, because they re-route every signal net from its guides). With
   fix3, fix4, the final stage and both sign-off runs left, about four hours, the run could
-  not end in this session, so it was stopped (its own process group) at 05:42 during
+  not end in this session, so it was stopped (its own process group) at 05:41 during
   fix2's route. Its databases through ``5_5_fix.odb`` are kept in its build folder.
 - Not measured: the lanes' clocks on the extracted route after the ECO's trim (the rounds
   print only the port registers), flat timing, the spine clock target and sign-off.
