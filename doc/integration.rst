@@ -134,8 +134,9 @@ Clocks
      - ``top_apb`` and the APB side of ``top_sync``
 
 Every register takes the rising edge, and the constraints give both clocks a 50% duty
-cycle. The two clocks need no phase or frequency relation, since every crossing between
-them is synchronized inside the block and bounded to one core period.
+cycle. The two clocks need no phase relation, since every crossing between them is
+synchronized inside the block and bounded to one core period. The period of ``apb_pclk``
+must be at least four ``clk`` periods (ten at the functional periods).
 
 The block builds its own clock trees, so the chip sees one clock pin for each tree and an
 insertion delay behind it. Note that the port budgets count from the mean clock arrival at

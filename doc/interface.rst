@@ -68,7 +68,7 @@ Top ports
      - in
      - 1
      -
-     - APB clock, 100 MHz, asynchronous to ``clk``
+     - APB clock, 100 MHz, asynchronous to ``clk``, period at least four ``clk`` periods
    * - ``apb_presetn``
      - in
      - 1

@@ -153,7 +153,7 @@ Clocks, modes and resets
      - 1.0 ns (10 ns in scan shift)
      - everything but the APB register file
    * - ``apb_pclk``
-     - 10 ns, asynchronous to ``clk``
+     - 10 ns, asynchronous to ``clk``, period at least four ``clk`` periods
      - ``top_apb`` and the APB side of ``top_sync``
 
 .. list-table::
