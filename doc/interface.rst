@@ -719,11 +719,12 @@ Traffic continues, and the table, the ready bits and the counters are unchanged.
 
 Each reset is also synchronized into the other domain. Both ends of the command handshake
 are held in reset while either domain is in reset, so a reset of one domain alone never
-replays a command or carries out half of one:
+replays a command:
 
 - a core reset during a command clears ``BUSY`` and sets ``STATUS.LOST`` when a command was
-  in flight. The command may or may not have been carried out (a row may or may not have
-  been written), and software repeats it;
+  in flight. The command may have been carried out in every lane, in some of them or in
+  none (a row may be written in some lanes only), and software repeats it before
+  ``SET_READY``;
 - an APB reset during a command abandons it on the APB side. The core domain carries out a
   command at most once, and only if it received it before the reset reached it;
 - while ``STATUS.CORE_RESET`` is set, a write to ``CMD`` completes with ``apb_pslverr``.
