@@ -108,7 +108,7 @@ test or run that covers it. Testbench runs are named by their plusargs (``test=.
      - high
      - A ready bit per lane, cleared by BIST start and by the core reset and set by
        software after the reload. A window sees ``NOT_READY`` if the bit was clear or BIST
-       ran at any edge from its capture to its verdict.
+       ran at any edge from its capture to lane edge 11.
      - ``test=bist``: BIST in mid-traffic, traffic after the run before and after
        ``SET_READY``, ``rst_n`` during BIST
    * - S3

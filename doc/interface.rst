@@ -394,8 +394,8 @@ disposition and reason ``R``. Unless a rule says otherwise the window leaves unc
 Before the lookups. Rules 1 to 5 leave verdict bits 31:8 at 0, and rule 6 sets only
 ``tlv`` = 3 among them:
 
-1. The window's lane had ``tbl_ready`` low or its BIST running at any edge from the
-   window's capture to its verdict: slow ``NOT_READY``.
+1. The window's lane sampled ``tbl_ready`` low or its BIST running at any of the ten edges
+   from the window's capture (lane edge 2) to lane edge 11: slow ``NOT_READY``.
 2. ``version`` is not 6: drop ``BAD_VERSION``.
 3. ``nh`` is not 43 or ``rtype`` is not 4: slow ``NOT_SRH``.
 4. ``plen`` + 40 differs from ``hdr_meta[15:0]``, or ``srh_len`` is greater than ``plen``,
@@ -796,5 +796,6 @@ The lane captures a window at the edge after ``in_valid`` is high (edge 2 of the
 schedule) and presents ``out_valid`` for one cycle after edge 12, ten cycles after its
 capture. ``out_data``, ``out_meta`` and ``out_verdict`` are valid in that cycle only. The
 output register copies the window at edge 10, so ``out_data`` and ``out_meta`` change two
-cycles before ``out_valid``, and the rewrite and the verdict follow at edge 12. The lane
-reads its macros at edge 4 for lookup 1 and, only when lookup 2 is needed, at edge 8.
+cycles before ``out_valid``. The verdict is decided at edge 11 and presented with the
+rewrite after edge 12. The lane reads its macros at edge 4 for lookup 1 and, only when
+lookup 2 is needed, at edge 8.

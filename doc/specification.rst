@@ -113,10 +113,11 @@ Interface specification is taken at edge 1 here and its result leaves at edge 14
      - the output register copies the window before the next capture can overwrite it
    * - 11
      - lane
-     - verdict, rewrite of ``da`` and ``sl``, inner check and TLV results merged
+     - verdict and rewrite decided, inner check and TLV results merged
    * - 12
      - lane
-     - lane output register holds the result, ``out_valid`` for one cycle
+     - lane output register takes the verdict (``NOT_READY`` if the lane was not ready at
+       edge 11) and the rewrite of ``da`` and ``sl``, ``out_valid`` for one cycle
    * - 13
      - top
      - each column registers its lanes' ``out_valid`` as the return select
