@@ -554,7 +554,9 @@ domain is not in reset. A write takes effect at the end of its access phase.
      - ``ROW0`` to ``ROW3``
      - RW
      - 0
-     - row staging, ``ROW0`` holds row bits 31:0 and ``ROW3`` bits 127:96
+     - row staging, ``ROW0`` holds row bits 31:0 and ``ROW3`` bits 127:96. They may be
+       written while ``BUSY`` is set, and the command in flight keeps the row that they held
+       at its ``CMD`` write
    * - 0x020
      - ``CMD``
      - RW
@@ -586,7 +588,8 @@ domain is not in reset. A write takes effect at the end of its access phase.
      - ``COUNT``
      - R
      - 0
-     - the counter value taken by the last snapshot command
+     - the counter value taken by the last snapshot command, cleared by the APB reset and
+       kept by the core reset
 
 ``BIST_DONE``, ``BIST_FAIL`` and ``READY`` show core-domain state through synchronizers.
 The core reset clears them, and the APB reset does not. ``STATUS.BIST`` is set while any
@@ -617,7 +620,8 @@ Commands
      - start BIST in each lane ``i`` with ``CMD[16+i]`` set, and clear those lanes' ready bits
    * - 3
      - ``SNAPSHOT``
-     - copy drop counter ``CMD[20:16]`` into ``COUNT``, and clear the counter if ``CMD[24]`` is set
+     - copy drop counter ``CMD[20:16]`` into ``COUNT``, and clear the counter if ``CMD[24]`` is set.
+       ``CMD[23:21]`` are ignored
 
 A ``SET_READY`` changes the ready bits of all lanes at one ``clk`` edge. A command is
 carried to the core domain by a handshake. ``STATUS.BUSY`` is set by the
@@ -649,11 +653,11 @@ write never waits twice. A lookup read at edge ``e`` + 1 sees the old row, and a
 edge ``e`` + 2 or later sees the new row. A lane holds one beat, and the top never sends
 beats closer than 4 cycles apart.
 
-At the ports, a window presented before the APB setup phase of a ``WRITE_ROW`` uses the
-old row in both lookups. A window presented 24 or more ``clk`` cycles after the end of the
-access phase uses the new row in both. A window presented between those may use the old
-or the new row in each of its lookups independently. A table write is never lost because
-of a lookup.
+At the ports, a window sampled at a ``clk`` edge earlier than the ``apb_pclk`` edge at which
+the setup phase of a ``WRITE_ROW`` begins uses the old row in both lookups. A window
+presented 24 or more ``clk`` cycles after the end of the access phase uses the new row in
+both. A window presented between those may use the old or the new row in each of its
+lookups independently. A table write is never lost because of a lookup.
 
 BIST
 ----
@@ -684,9 +688,9 @@ the cycle after the result leaves ``res_*``.
 
 ``SNAPSHOT`` copies one counter at one ``clk`` edge. An increment at that edge is not in
 the copy, and with clear set the counter restarts from that increment, so no event is lost
-or counted twice across snapshots. A result presented before the setup phase of the
-``SNAPSHOT`` write is in the copy. A result presented 24 or more ``clk`` cycles after the
-end of its access phase is not.
+or counted twice across snapshots. A result presented after a ``clk`` edge earlier than the
+``apb_pclk`` edge at which the setup phase of the ``SNAPSHOT`` write begins is in the copy.
+A result presented 24 or more ``clk`` cycles after the end of its access phase is not.
 
 Resets
 ------

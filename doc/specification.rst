@@ -180,9 +180,9 @@ Clocks, modes and resets
 Every crossing is in ``top_sync``. Commands travel from the APB domain to the core domain
 by one toggle handshake with held data (opcode, bank, address, row, mask, clear), and the
 acknowledge toggles back. Levels that cross (BIST busy, done and fail, ready bits, each
-reset into the other domain) go through ``sync_2ff``. The snapshot register ``COUNT`` is
-written in the core domain before the acknowledge and read in the APB domain only after
-it, so it is a qualified crossing. The timing of every crossing is bounded by one core
+reset into the other domain) go through ``sync_2ff``. The core's snapshot copy is written
+before the acknowledge and loaded into ``COUNT`` in the APB domain only after it, so it is
+a qualified crossing. The timing of every crossing is bounded by one core
 period (``set_max_delay`` with the clock latency ignored), the specification's bound.
 
 Each reset enters its own domain through ``sync_2ff`` and is then a synchronous reset.
