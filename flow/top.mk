@@ -59,7 +59,9 @@ TOP_NETLIST_HASH := $(call top_hash,$(TOP_RTL) flow/srhv/config.mk $(TOP_SDCS),$
 TOP_SYNTH_HASH := $(call top_hash,,$(TOP_NETLIST_HASH) $(TOP_VIEWS_HASH))
 TOP_FLOORPLAN_HASH := $(call top_hash,flow/top/load.tcl flow/top/floorplan.tcl,$(TOP_SYNTH_HASH))
 TOP_LANES_HASH := $(call top_hash,flow/top/lanes.tcl,$(TOP_FLOORPLAN_HASH))
-TOP_PDN_HASH := $(call top_hash,flow/top/pdn.tcl flow/top/bumps.tcl,$(TOP_LANES_HASH))
+TOP_BUMPS_REFERENCE ?= signoff/srhv_bumps.toml
+export TOP_BUMPS_REFERENCE
+TOP_PDN_HASH := $(call top_hash,flow/top/pdn.tcl flow/top/bumps.tcl $(TOP_BUMPS_REFERENCE),$(TOP_LANES_HASH))
 TOP_PINS_HASH := $(call top_hash,flow/top/pins.tcl,$(TOP_PDN_HASH))
 TOP_SCAN_HASH := $(call top_hash,flow/top/scan.tcl,$(TOP_PINS_HASH))
 TOP_PLACE_HASH := $(call top_hash,flow/top/place.tcl flow/top/spine.tcl flow/top/boxes.tcl,$(TOP_SCAN_HASH))
@@ -85,13 +87,13 @@ TOP_GDS_HASH := $(call top_hash,flow/top/gds.tcl,$(TOP_FINAL_HASH) $(TOP_LANE_GD
 # A stamp is rebuilt when its hash is new or its database has gone.
 top_stale = $(if $(wildcard $(1)),,top-force)
 
-.PHONY: top-netlist top-synth top-floorplan top-bumps-check top-place top-report top-picture top-force top-clean \
+.PHONY: top-netlist top-synth top-floorplan top-place top-report top-picture top-force top-clean \
   top-cts top-grt top-route top-final top-gds top-route-picture top-spine-tracks top-ir-map
 top-force:
 
 top-netlist: $(TOP_STAMPS)/netlist.$(TOP_NETLIST_HASH)
 top-synth: $(TOP_STAMPS)/synth.$(TOP_SYNTH_HASH)
-top-floorplan: $(TOP_STAMPS)/pins.$(TOP_PINS_HASH) top-bumps-check
+top-floorplan: $(TOP_STAMPS)/pins.$(TOP_PINS_HASH)
 top-place: $(TOP_STAMPS)/place.$(TOP_PLACE_HASH)
 top-cts: $(TOP_STAMPS)/cts.$(TOP_CTS_HASH)
 top-grt: $(TOP_STAMPS)/grt.$(TOP_GRT_HASH)
@@ -229,11 +231,6 @@ top-spine-tracks: top-final
 # Map of sign-off's own static drop on VDD, at TT (0.7 V), from the last whole run
 top-ir-map:
 	$(PYTHON_EXE) flow/lane/ir_map.py build/signoff/srhv/ir/VDD.voltage.csv 0.7 runs/srhv_ir.png
-
-# Sign-off reads the committed bump list, so it must match the grid as built.
-top-bumps-check: $(TOP_STAMPS)/pdn.$(TOP_PDN_HASH)
-	@tail -n +2 $(TOP_BUILD)/bumps.toml | cmp -s - <(tail -n +2 signoff/srhv_bumps.toml) || \
-	  { echo "bump list differs from signoff/srhv_bumps.toml: regenerate it from $(TOP_BUILD)/bumps.toml"; exit 1; }
 
 top-clean:
 	rm -rf $(TOP_BUILD)

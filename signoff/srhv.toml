@@ -67,7 +67,7 @@ reason = "lane status levels, read over APB"
 
 [[crossing]]
 scheme = "static"
-from = ["g_lane[*].u_lane.out_verdict"]
+from = ["g_lane[*].u_lane.out_verdict[14]", "g_lane[*].u_lane.out_verdict[15]"]
 to = ["u_return.res_result"]
 reason = "verdict bits 15:14 are reserved and tied low inside the lane, so the lane's timing view gives them no clock"
 

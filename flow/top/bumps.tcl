@@ -68,3 +68,28 @@ puts [format "bumps: %d x %d at %.0f um pitch from (%.3f, %.3f)" $columns $rows 
 if {[llength $missing]} {
   error "no M9 strap of the bump's net under [join $missing {, }]"
 }
+
+# Committed list
+# Sign-off feeds the grid at the committed list's points, so the stage fails
+# when the grid as built gives any other list. The title lines differ.
+proc bump_lines {path} {
+  set stream [open $path]
+  set lines [lrange [split [string trimright [read $stream] "\n"] "\n"] 1 end]
+  close $stream
+  return $lines
+}
+set reference $::env(TOP_BUMPS_REFERENCE)
+if {![file exists $reference]} {
+  error "bump list $reference is missing"
+}
+set built [bump_lines $::env(TOP_BUILD)/bumps.toml]
+set committed [bump_lines $reference]
+if {$built ne $committed} {
+  set line 0
+  while {$line < [llength $built] && [lindex $built $line] eq [lindex $committed $line]} {
+    incr line
+  }
+  error [format "bump list differs from %s at its line %d (built: %s, committed: %s): regenerate it from %s" \
+    $reference [expr {$line + 2}] [lindex $built $line] [lindex $committed $line] $::env(TOP_BUILD)/bumps.toml]
+}
+puts "bumps: [llength $built] lines equal to $reference"
