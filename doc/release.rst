@@ -131,10 +131,9 @@ project's flat timing (setup -34.4 ps at SS, hold -5.8 ps at FF) and spine clock
 against the top's registers. An earlier build, run ``srhv_n10`` (flow of commit 077ba2a),
 passed both levels' sign-off, every project check and ``signoff run --release`` (top 30
 passed, lane 29 passed; record ``srhv_fix3``), but a clean rebuild of its flow does not give
-it back. A third attempt at the spine clock class is on branch ``cts_centering`` (run
-``srhv_clean6`` failed in routing on its trunk's double-width rule; run ``srhv_clean7``,
-with double spacing only, routed cleanly but missed setup on the inbound hop once the lanes
-were centered, and was stopped). The plan's spine register stage on the return side, with a
-latency of 14 cycles, is on branch ``return14``, built so far to global route. The
-release commit and its figures come from the first clean run that passes, and its own
-release runs.
+it back. A third attempt at the spine clock class, a short lane trunk (runs ``srhv_clean6``
+and ``srhv_clean7``), centered the lanes' clocks but missed setup on the spine hops, which
+had rested on the skew. The plan's spine register stage on the return side, with a latency
+of 14 cycles, was taken to global route. Neither change is in this repository, since their
+commits never reached the main branch. The release commit and its figures come from the
+first clean run that passes, and its own release runs.

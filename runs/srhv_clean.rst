@@ -747,3 +747,9 @@ without it, which is the plan's spine register stage. The return side of that is
 ``return14`` (record ``srhv_return14`` on that branch): the return multiplexer has a middle
 register and the latency is 14 cycles; at global route its return paths have +129.6 ps or
 more at SS with the select banks at the mean. The inbound hop has not had that change.
+
+The commits of branches ``cts_centering`` (6290ee2, 488c6f1, e82d8f6 and the rest) and
+``return14`` (with its record ``srhv_return14`` and its global-route picture) never reached
+``main``, and the machine that held them was replaced, so they are not in this repository.
+The figures above are all that remains of runs ``srhv_clean6``, ``srhv_clean7`` and
+``srhv_return14``, and main keeps the 13-cycle design and the flow of run ``srhv_clean5``.

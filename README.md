@@ -20,17 +20,14 @@ four-state, views, each lane's IR drop in place, power) except two, which fail: 
 of both levels (setup -34.4 ps at SS, hold -5.8 ps at FF) and the spine clock target
 (registers on spine paths up to 66.9 ps from the top's mean at SS and 76.8 ps at FF, at most
 50). Both come from the lanes' clocks arriving late against the top's registers, a class
-that two attempts have missed. A third (branch `cts_centering`, a short lane trunk) put the
-lanes' clocks within 9 ps before and 23 ps after the top's mean once routed (run
-`srhv_clean6`), but its trunk's double-width rule left 74 route violations and its ECO's
-route ran out of memory; a build with a double-spacing rule and a corrected aim, run
-`srhv_clean7`, routed cleanly through its first fix round but kept missing setup by 77 to
-93 ps, at the end on the inbound hop to the east lanes, which had rested on the lanes'
-late clock, and was stopped there. Both spine hops rest on clock skew, so centering the clocks needs the plan's
-spine register stage: branch `return14` adds it on the return side (latency 14 cycles),
-and its first global route closes the return paths with 129.6 ps or more to spare at SS
-(record `srhv_return14` on that branch). Nothing of that branch is built past global
-route, and main keeps the 13-cycle design.
+that three attempts have missed (listed under Open items). The third, a short lane trunk
+(runs `srhv_clean6` and `srhv_clean7`), brought the lanes' clocks within 9 ps before and
+23 ps after the top's mean once routed, but the spine hops, which had rested on the skew,
+then missed setup by 77 to 93 ps. The plan's answer is a spine register stage, at one
+cycle more latency. A return stage of latency 14 was written and taken to global route
+(record `srhv_clean`), but the commits of that work and of the short trunk were never
+merged into main and are not in this repository, so main keeps the 13-cycle design and the
+flow of run `srhv_clean5`.
 The sign-off command was then run with `--record` on the same final databases (SIGNOFF
 PASS at both levels, the record written rather than compared), so that `runs/signoff.csv`
 holds this build's figures; a repeat of `make signoff` against them has not been run.
@@ -92,34 +89,23 @@ Open:
   return chain's setup rests on. Attempts: the flow of `srhv_n10` from a clean checkout
   (runs `srhv_clean2` and `srhv_clean5`); a two-corner trim at the ECO (run `srhv_clean4`,
   which lost 144 to 192 ps of setup on the spine and was stopped); and a short trunk with
-  twice the width and spacing and an aim measured on the clean builds (branch
-  `cts_centering`, commit 6290ee2; then commit 488c6f1, double spacing only). On the global route's estimate of the same placement that
-  third attempt puts the lanes' registers 32 ps before to 16 ps after the mean at SS and 14
-  before to 26 after at FF, which, with the offsets measured on run `srhv_clean2`, would be
-  28 before to 36 after at SS and 16 before to 41 after at FF once routed; its lane inputs
-  lose setup (-14.9 ps at five pins at global route), and the select registers would still
-  come about 52 ps early. Its clean-checkout build, run `srhv_clean6`, measured on the
-  extracted route the lanes' flops 0.9 to 9.3 ps before the mean at SS and 15.7 to 23.1 ps
-  after it at FF (run `srhv_clean5`: 10.9 to 24.4 and 39.3 to 49.6 after), but its detailed
-  route ended with 74 violations, 47 on the wide trunk's nets at their vias, and its ECO's
-  route held at 70 until the process ran out of the machine's 47 GB and was killed. With
-  the width rule taken off and the aim moved 15 ps earlier for the trunk's doubled wire
-  resistance (commit 488c6f1), run `srhv_clean7` built it again from the tree stage: its
-  ECO's route left 4 spacing violations, from the trunk's rule carried onto the lanes'
-  clock trim nets, which the patch stage now clears (commit e82d8f6; its route then ended
-  with 0). On the ECO's own figures the lanes' flops would sit 23.4 ps before to 10.3 ps
-  after the mean at SS and 5.1 to 21.3 ps after it at FF, but each round's routed result
-  then missed setup by 77 to 93 ps, on `hdr_valid` into `u_ingress.lane_valid[0]` and on
-  the inbound hop into lanes 6 and 7 (-86.1 ps after the first fix round), and the run was
-  stopped during its second fix round. So three attempts have missed this class: the lanes
-  and the top's spine registers cannot all be brought within 50 ps of the mean while both
-  spine hops close in one cycle. The plan's answer is a spine register stage, one cycle
-  more latency per stage (at most 22 cycles). Branch `return14` adds a middle register to
-  the return multiplexer (latency 14; specification, interface, model and testbench
-  updated, the change reviewed against the requirements and the specification, rows T1 to
-  T13 of the design review on that branch). At its global route the return paths have
-  +129.6 ps or more at SS with every select bank within 41 ps of the mean; the inbound hop,
-  the core reset's tree and a full build are still to do.
+  twice the width and spacing and an aim measured on the clean builds. Its clean-checkout
+  build, run `srhv_clean6`, measured on the extracted route the lanes' flops 0.9 to 9.3 ps
+  before the mean at SS and 15.7 to 23.1 ps after it at FF (run `srhv_clean5`: 10.9 to 24.4
+  and 39.3 to 49.6 after), but its detailed route ended with 74 violations on the wide
+  trunk's nets. With double spacing only and an aim 15 ps earlier, run `srhv_clean7` routed
+  with 0 violations after its patch stage, but each round's routed result missed setup by
+  77 to 93 ps, on `hdr_valid` into `u_ingress.lane_valid[0]` and on the inbound hop into
+  lanes 6 and 7 (-86.1 ps after the first fix round), and the run was stopped during its
+  second fix round. So three attempts have missed this class: the lanes and the top's
+  spine registers cannot all be brought within 50 ps of the mean while both spine hops
+  close in one cycle. The plan's answer is a spine register stage, one cycle more latency
+  per stage (at most 22 cycles). A middle register on the return multiplexer (latency 14)
+  closed the return paths at global route with +129.6 ps or more at SS and every select
+  bank within 41 ps of the mean; the inbound hop, the core reset's tree and a full build
+  were still to do. The commits of the short trunk and of the return stage were kept on
+  branches that never reached main, and they are not in this repository: both would have
+  to be written again, and their records in `runs/srhv_clean.rst` are what remains.
 - Run `srhv_n10` (flow of commit 077ba2a) had passed the project's flat timing and the
   spine clock target (every spine register within 48.8 ps of the mean at SS and 44.8 ps at
   FF) and the whole sign-off run; its lane came from a step that did not repeat, and the
