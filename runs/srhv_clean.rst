@@ -753,3 +753,49 @@ The commits of branches ``cts_centering`` (6290ee2, 488c6f1, e82d8f6 and the res
 ``main``, and the machine that held them was replaced, so they are not in this repository.
 The figures above are all that remains of runs ``srhv_clean6``, ``srhv_clean7`` and
 ``srhv_return14``, and main keeps the 13-cycle design and the flow of run ``srhv_clean5``.
+
+Run srhv_clean8 (commit a484a95): the grid stage's bump comparison and the verdict crossing
+------------------------------------------------------------------------------------------
+
+Two checks were weaker than the configuration said. The committed bump list, which
+sign-off reads as the grid's feed points for static IR drop, was compared with the grid
+as built only by the make target ``top-bumps-check``, which ``make signoff`` and CI never
+ran. And the top's static crossing from the lanes' ``out_verdict`` named the whole bus,
+while its reason covers only the reserved bits 15:14. Commit a484a95 moves the comparison
+into the grid stage itself (``flow/top/bumps.tcl``, with the committed list an input of the
+stage's hash) and names ``out_verdict[14]`` and ``out_verdict[15]`` alone.
+
+``make signoff TOP_THREADS=12 SIGNOFF_JOBS=12`` was started from a fresh clone of a484a95
+with an empty build folder on 2026-12-29 at 18:40 (the lane's flow to its views ran from
+17:28 in the same clone at 528b49d, whose lane inputs are the same). Its grid stage
+compared the list and went on::
+
+   bumps: 10 x 6 at 50 um pitch from (32.688, 22.285)
+   bumps: 1625 lines equal to signoff/srhv_bumps.toml
+
+The same stage, run in a probe folder on the same floorplan with a copy of the list in
+which one VDD point is moved by 0.1 um, stopped the build (``make top-floorplan
+TOP_BUILD=build/bumps_probe TOP_BUMPS_REFERENCE=build/bumps_probe/changed_bumps.toml``)::
+
+   Error: pdn.tcl, 43 bump list differs from build/bumps_probe/changed_bumps.toml at its line 5 (built:   ["M9", 38.500, 17.485],, committed:   ["M9", 38.500, 17.585],): regenerate it from build/bumps_probe/bumps.toml
+   make: *** [flow/top.mk:153: build/bumps_probe/stamps/pdn.8cd3fabc73f0de3b] Error 1
+
+The top's crossings check was run on this run's placed database (``signoff run
+signoff/srhv.toml --only crossings -D odb=build/place_for_crossings.odb -j 2``, a copy of
+``3_2_place.odb``)::
+
+   PASS  crossings    11 of 11 items passed, 79 s
+           note: listed with a reason, and not verified: static/g_lane[*].u_lane.out_verdict[14]
+
+The static entry takes 16 crossings in each of the func and capture modes, bits 14 and 15
+of the eight lanes into ``u_return.res_result[1102]`` and ``[1103]``. Every other verdict
+bit is timed as a clocked path, and no crossing is left without an entry (``unlisted``: 0
+in both modes).
+
+The lane's sign-off was run on this run's lane while the top was built (``signoff run
+signoff/srhv_lane.toml -j 3 --out build/probe_lane``, 18:41 to 19:18)::
+
+   figures: ... setup_slack_ns=0.015433 hold_slack_ns=0.006776 ... wire_length_um=1.8553e+05 power_mw=20.233 ...
+   SIGNOFF PASS srhv_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+These are run ``srhv_clean5``'s lane figures.
