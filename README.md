@@ -55,14 +55,14 @@ its reason in the specification (section RTL freeze).
 | clock at the port registers | each within 50 ps of the mean arrival at every corner | 40.1 ps at SS and 38.6 ps at FF at the top (sign-off); across the levels, the registers on spine paths up to 66.9 ps at SS and 76.8 ps at FF (not met) | run `srhv_clean5` (sign-off `clocks`, `check-targets`) |
 | header input delay | 400 ps | in the SDC, sign-off `sdc` check passes | early sign-off |
 | result output delay | 450 ps | in the SDC, sign-off `sdc` check passes | early sign-off |
-| APB | 100 MHz, asynchronous, 5 ns each way | crossings bounded at 1.0 ns, sign-off `crossings` passes on the placed top | run `srhv_place` |
+| APB | 100 MHz, asynchronous, 5 ns each way | crossings bounded at 1.0 ns; sign-off `crossings` passes on the placed top with the lanes' verdict bits 15:14 alone taken as static | runs `srhv_place`, `srhv_clean8` |
 | modes | func, shift, capture | an SDC for each at each level | `constraints/` |
 | full scan | every flop but synchronizer first stages | 4 chains a lane, 4 core and 1 APB chain at the top, each top chain ending on a reset register; every chain shifts, and one capture clock from random loaded states matches the RTL flop by flop, on the final netlists | run `srhv_clean5` |
 | lane utilization | 53% at the floorplan | 52.83% | run `srhv_lane_place` |
 | channels between lanes | at most 12 um | 11.664 um | run `srhv_checks_placed` |
 | layers | lanes M1 to M6, top M1 to M7, M8 and M9 power only | lane on M1 to M6, top on M1 to M7 and on M7 only over the lanes | run `srhv_clean5` (`check-targets`) |
 | SLVT share | at most 32% of cells | 8.7% (lane 6.5%, top 19.8%) | run `srhv_clean5` (`check-targets`, `power-report`) |
-| bumps | 50 um pitch, VDD and VSS checkerboard on M9 | built by the top's grid stage; sign-off feeds 810 points a net on the M9 straps under the pads | `signoff/srhv_bumps.toml` |
+| bumps | 50 um pitch, VDD and VSS checkerboard on M9 | built by the top's grid stage, which fails when its feed points differ from the committed list; sign-off feeds 810 points a net on the M9 straps under the pads | `signoff/srhv_bumps.toml`, run `srhv_clean8` |
 | IR drop, lane | 0.8% of the 3% at 1.25 times peak power, so 0.64% at the workload's power | 0.21% (1.47 mV at 20.23 mW over the back-to-back part of the workload, each macro with 2.5 mW added); each lane in place, top and lane added, within 3.0% | lane sign-off and `lane-ir-total` in run `srhv_clean5`, map `runs/srhv_lane_ir.png` (commit 7166956's lane) |
 | IR drop, top | 2.2% of the 3%, so 1.76% at the workload's power | 1.48% on VDD (10.4 mV), 1.40% on VSS (9.8 mV) over the workload's back-to-back part | run `srhv_clean5`'s sign-off (its ir group), map `runs/srhv_ir.png` (run `srhv_n10`) |
 
