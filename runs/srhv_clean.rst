@@ -799,3 +799,11 @@ signoff/srhv_lane.toml -j 3 --out build/probe_lane``, 18:41 to 19:18)::
    SIGNOFF PASS srhv_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 These are run ``srhv_clean5``'s lane figures.
+
+The top's stages ran from synthesis (18:40) to the routed extraction (20:16, 38 route
+violations left for the ECO), the ECO (21:59, 0 router violations; on its routed input the
+flow read setup -162.5 ps and hold -35.4 ps before repair), the patch (23:33, 0) and the
+first fix round (00:10, 0). The run was stopped at 00:42 (its own process group) during the
+second fix round, to land before the session's end, so it has no final database, GDS,
+top sign-off, flat timing or spine clock figures. Not run: the crossings check on a routed
+top (it ran on the placed one above), and the rest of ``make signoff``.

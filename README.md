@@ -32,6 +32,12 @@ The sign-off command was then run with `--record` on the same final databases (S
 PASS at both levels, the record written rather than compared), so that `runs/signoff.csv`
 holds this build's figures; a repeat of `make signoff` against them has not been run.
 
+Run `srhv_clean8` (commit a484a95, `make signoff` from a clean checkout) passed through the
+top's grid stage, which now compares its bump list with the committed one, and its lane
+passed sign-off with `srhv_clean5`'s figures; the top's crossings check passed on its
+placed database. It was stopped in the top's second fix round at the end of a session, so
+it adds no top sign-off figures.
+
 The figures below come from run `srhv_clean5` (commit 1396d8c, the flow at main's HEAD;
 later commits on main change records only) unless the table names another run. An earlier
 build, run `srhv_n10` (flow of commit 077ba2a, built stage by stage over several sessions),
